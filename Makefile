@@ -6,6 +6,8 @@ SIGNOFF_CONFIG := signoff/sardoal_dpd.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/sims.mk
 
 .PHONY: all ci unit bench function early
 
@@ -31,7 +33,15 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 # Continuous integration: each step runs, and the summary line counts them
-CI_STEPS = function unit place place-check place-check-bad early
+# The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
+CI_STEPS = function unit xprop-sim xprop-sim-bad place place-check place-check-bad early scan-sim-place scan-sim-place-bad
+
+scan-sim-place:
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_RESULTS)/3_place.odb SIMS_WORK=$(BUILD)/sims/place
+scan-sim-place-bad:
+	$(MAKE) --no-print-directory scan-sim-bad NETLIST=$(FLOW_RESULTS)/3_place.odb SIMS_WORK=$(BUILD)/sims/place
+
+.PHONY: scan-sim-place scan-sim-place-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

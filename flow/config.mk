@@ -73,9 +73,27 @@ export POST_GLOBAL_PLACE_TCL = $(SARDOAL_FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SARDOAL_FLOW_DIR)/hooks/vt_recovery.tcl
 
 # Clock tree
-# Timing repair waits for the hook, which reads the constraints again against the built tree.
+# The macros' clock pins leave the tree build (pre_cts.tcl) and go back onto leaves of the register
+# tree; the trees are then balanced by delay at their heads, and timing repair runs after the
+# constraints are read again against the built tree (post_cts.tcl).
+# The tree builder's own insertion-delay balancing treats each clock gate as a sink to be matched
+# with the registers, which puts the divided clocks a whole tree behind clk_root, so it is off.
+# SLVT buffers keep the insertion delay inside its budget. The tree's nets keep the default rule,
+# since repair after the tree stops on non-default rules (ODB-0445).
+export PRE_CTS_TCL = $(SARDOAL_FLOW_DIR)/hooks/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SARDOAL_FLOW_DIR)/hooks/post_cts.tcl
+# Hold is repaired with a margin at both corners; the macros' inputs need 50 ps.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Reports
+# The clock muxes select clocks ahead of the generated clocks' sources, where the stock metrics'
+# report_checks -from does not end.
+export SKIP_REPORT_METRICS = 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

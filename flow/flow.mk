@@ -64,3 +64,14 @@ place-image:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Stages after placement. Each restarts from the saved database of the stage before it.
+.PHONY: cts grt route finish
+cts: place
+	$(FLOW_MAKE) cts
+grt: cts
+	$(FLOW_MAKE) grt
+route: grt
+	$(FLOW_MAKE) route
+finish: route
+	$(FLOW_MAKE) finish
