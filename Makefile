@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/checks.mk
 include flow/sims.mk
+include flow/views.mk
 
 .PHONY: all ci unit bench function early
 

@@ -67,8 +67,10 @@ flow-clean:
 
 # Stages after placement. Each restarts from the saved database of the stage before it.
 .PHONY: cts grt route finish
+# The tree step loads the slow corner alone: with both loaded, a generated clock's latency mixes
+# them, which misleads the balancing. Hold is repaired at both corners after global routing.
 cts: place
-	$(FLOW_MAKE) cts
+	$(FLOW_MAKE) cts CORNERS=slow
 grt: cts
 	$(FLOW_MAKE) grt
 route: grt

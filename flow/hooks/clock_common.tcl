@@ -167,3 +167,19 @@ proc sardoal_balance_trees {corner clocks cell behind tolerance} {
   }
   puts "Clock balance: $count delay buffers"
 }
+
+proc sardoal_clock_names {} {
+  return [lmap clock [sta::all_clocks] {sta::get_name $clock}]
+}
+
+# Latency in ps of the rising clock edge at one pin
+proc sardoal_pin_latency {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $times {
+    if {[dict exists $corners $corner]} {
+      return [expr {1e12 * [dict get $corners $corner]}]
+    }
+  }
+  utl::error FLW 926 "no clock arrival at [get_full_name $pin]"
+}

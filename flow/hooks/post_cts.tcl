@@ -86,12 +86,45 @@ proc sardoal_attach_macro_clocks {} {
       continue
     }
     # A leaf far from the macro would drive its registers and a long wire with one slow edge, so
-    # the pin gets a buffer of its own beside it, fed from the level above the leaf.
+    # the pin gets a buffer of its own beside it. The buffer is fed from the level of the tree
+    # above the leaf that brings the pin closest to the mean latency of the tree's registers.
     set parent [[[sardoal_driver $best] getFirstInput] getNet]
     $iterm connect $parent
+    # The resizer refuses parasitics older than an edit made through the database.
+    estimate_parasitics -placement
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [list [sardoal_pin_of $iterm]] -buffer_name clkmacro \
       -location [list [sardoal_um $px] [sardoal_um $py]]
-    puts "Macro clock $inst_name/$pin through its own buffer on [$parent getName], [format %.1f [sardoal_um $best_distance]] um from the nearest leaf"
+    set buffer_input [[sardoal_driver [$iterm getNet]] getFirstInput]
+    set target [dict get [sardoal_tree_means slow [sardoal_clock_names]] [sardoal_tree_root $iterm]]
+    set level $parent
+    set chosen $parent
+    set chosen_error 1e9
+    while {$level ne "NULL"} {
+      $buffer_input disconnect
+      $buffer_input connect $level
+      estimate_parasitics -placement
+      set error [expr {abs([sardoal_pin_latency [sardoal_pin_of $iterm] slow] - $target)}]
+      if {$error < $chosen_error} {
+        set chosen $level
+        set chosen_error $error
+      }
+      # The search stops below the gate or mux, whose edge every register of the tree shares.
+      set driver [sardoal_driver $level]
+      set level "NULL"
+      if {$driver ne "" && [sardoal_is_tree_cell $driver]} {
+        set above [[$driver getFirstInput] getNet]
+        set above_driver [sardoal_driver $above]
+        if {$above_driver ne "" && [sardoal_is_tree_cell $above_driver]} {
+          set level $above
+        }
+      }
+    }
+    $buffer_input disconnect
+    $buffer_input connect $chosen
+    estimate_parasitics -placement
+    set parent $chosen
+    puts [format "Macro clock %s/%s through its own buffer on %s, %.1f um from the nearest leaf, %.1f ps from the tree's mean" \
+      $inst_name $pin [$parent getName] [sardoal_um $best_distance] $chosen_error]
   }
 }
 
@@ -135,14 +168,14 @@ foreach name $::sardoal_build_clocks {
   delete_clock [get_clocks $name]
 }
 sardoal_attach_gate_clocks
+estimate_parasitics -placement
 sardoal_feed_gates u_clocks/u_mux_root/u_select_ao
-sardoal_attach_macro_clocks
-
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as
 # built; SDC_FILE is unset in this step, so the path comes from the flow's own variable.
 set ::clock_tree_built 1
 read_sdc $::env(SARDOAL_FLOW_SDC)
 estimate_parasitics -placement
+sardoal_attach_macro_clocks
 
 sardoal_report_trees slow
 sardoal_balance_trees slow {clk_root clk_div2 clk_div4} BUFx2_ASAP7_75t_L 25 10

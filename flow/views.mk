@@ -1,0 +1,45 @@
+# Hand-off views of the routed block and the full sign-off, included from the Makefile
+
+VIEWS_DIR ?= $(FLOW_ROOT)/build/views
+
+view_session = mkdir -p $(VIEWS_DIR) $(FLOW_LOGS); \
+  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+  VIEW_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc $(1) \
+  openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/write_views.tcl > $(FLOW_LOGS)/views_$(2).log 2>&1
+
+.PHONY: views gds signoff signoff-own
+
+gds: finish
+	$(FLOW_MAKE) gds
+
+# GDS, LEF, Liberty for the slow and the fast corner (each in a session of its own), netlist, SPEF
+# and the SDC of both modes. The SDC files source the sign-off command's clock-arrival helpers.
+views: gds
+	$(call view_session,VIEW_KIND=lef VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd.lef,lef)
+	$(call view_session,VIEW_KIND=lib VIEW_CORNER=slow VIEW_LIBERTY='$(CHECK_LIBS_slow)' \
+	  VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd_slow.lib,slow)
+	$(call view_session,VIEW_KIND=lib VIEW_CORNER=fast VIEW_LIBERTY='$(CHECK_LIBS_fast)' \
+	  VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd_fast.lib,fast)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/sardoal_dpd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/sardoal_dpd.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/sardoal_dpd.spef
+	cp $(FLOW_ROOT)/flow/sdc/func.sdc $(FLOW_ROOT)/flow/sdc/shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# Our own checks of the targets that the sign-off command does not measure
+SIGNOFF_OWN = clock-check layout-check scan-sim xprop-sim
+signoff-own:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# From a clean checkout: the flow to GDS, the full sign-off in both modes, then our own checks.
+# The sign-off verdict and the own checks both decide the result.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
