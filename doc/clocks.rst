@@ -190,3 +190,31 @@ clk_div4 edge) or two clk_root cycles before one. In the other direction, clk_di
 on clk_div4 handshake signals only at shared edges, so a pulse that lasts one clk_div4 cycle is
 counted once. No multicycle paths are needed. The observation crossings use ``dpd_sync``
 (two flops per bit, named sync_stage) for the Gray pointers and the overflow toggle.
+
+Clock tree
+----------
+
+The tree is built by the flow's own clock scripts around the tree builder (flow/hooks/pre_cts.tcl,
+post_cts.tcl and clock_common.tcl). Its structure follows the clock plan:
+
+- Every clock gate stays in the root box beside the clk_root mux, the pass-through gates at the
+  south corners. All trees therefore start from one point, and the long branches to the engine
+  and the capture unit toggle only on divided edges.
+- The mux drives the root buffer of the ungated clk_root tree and one buffer for the gates. The
+  pass-through gates get a further buffer at the gate.
+- The tree builder makes the ungated clk_root tree, the clk_obs tree and one tree below each gate.
+  The gates' clock pins are off the root net while it works, since it would otherwise hang the
+  gates on leaves of the clk_root tree and put the divided clocks a whole tree behind clk_root.
+- The macros' clock pins are also off their nets during the build and then go onto the register
+  tree of their clock: a leaf within 20 um, or else a buffer of their own beside the pin, fed from
+  the tree level that brings the pin nearest the mean latency of the tree's registers.
+- Delay buffers at the heads of the early trees give every clk_root, clk_div2 and clk_div4 tree
+  the same mean latency at the slow corner, within 25 ps of the latest tree, so the crossings see
+  about the trees' own spread.
+
+The tree step loads the slow corner alone, because with both corners in one session the latency
+of a generated clock mixes them and the divided clocks read 60 to 80 ps early. Wires of the tree
+are estimated with the resistance and capacitance of M4 and M5, on which the router places them
+(M4 to M7 for clock nets). The tree uses SLVT buffers to stay inside the insertion budgets.
+Insertion delay and skew are measured by scripts/clock_report.tcl, one corner per session, at
+each register and macro clock pin, and the crossing pairs come from the timing graph.

@@ -67,12 +67,14 @@ flow-clean:
 
 # Stages after placement. Each restarts from the saved database of the stage before it.
 .PHONY: cts grt route finish
-# The tree step loads the slow corner alone: with both loaded, a generated clock's latency mixes
-# them, which misleads the balancing. Hold is repaired at both corners after global routing.
+# The tree step and global routing load the slow corner alone, and hold is repaired between them
+# with the fast corner alone: with both loaded, a generated clock's latency mixes them, which
+# misleads the balancing and the hold repair.
 cts: place
 	$(FLOW_MAKE) cts CORNERS=slow
+	$(FLOW_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_ROOT)/flow/hooks/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
 grt: cts
-	$(FLOW_MAKE) grt
+	$(FLOW_MAKE) grt CORNERS=slow
 route: grt
 	$(FLOW_MAKE) route
 finish: route
