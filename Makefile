@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sims.mk
 include flow/views.mk
+include flow/eco.mk
 
 .PHONY: all ci unit bench function early
 

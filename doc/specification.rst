@@ -377,3 +377,11 @@ Skew, insertion, hold buffers,   the project's own scripts on the routed design
 SLVT share
 IR drop, timing, routing         sign-off
 ================================ ================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2fb9dda`` (rtl/ and rtl/macros/ as of that commit), the RTL of the first routed run
+(runs/full1.rst). The outline is fixed with it: a core of 145.368 by 203.58 um inside a die of 149.688 by 207.9 um. From
+the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit and in the run
+record that follows it.

@@ -56,11 +56,12 @@ place-timing:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing
 
 # Placement picture for review
+IMAGE_STAGE ?= 3_place
 place-image:
-	openroad -python -exit -no_init $(FLOW_ROOT)/scripts/place_dump.py --odb $(FLOW_RESULTS)/3_place.odb \
-	  --out $(FLOW_WORK)/place_boxes.txt > $(FLOW_LOGS)/place_image.log 2>&1
-	klayout -b -r $(FLOW_ROOT)/scripts/place_image.py -rd boxes=$(FLOW_WORK)/place_boxes.txt \
-	  -rd image=$(FLOW_WORK)/place.png -rd width=800 >> $(FLOW_LOGS)/place_image.log 2>&1
+	openroad -python -exit -no_init $(FLOW_ROOT)/scripts/place_dump.py --odb $(FLOW_RESULTS)/$(IMAGE_STAGE).odb \
+	  --out $(FLOW_WORK)/$(IMAGE_STAGE)_boxes.txt > $(FLOW_LOGS)/place_image.log 2>&1
+	klayout -b -r $(FLOW_ROOT)/scripts/place_image.py -rd boxes=$(FLOW_WORK)/$(IMAGE_STAGE)_boxes.txt \
+	  -rd image=$(FLOW_WORK)/$(IMAGE_STAGE).png -rd width=800 >> $(FLOW_LOGS)/place_image.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
@@ -70,12 +71,20 @@ flow-clean:
 # The tree step and global routing load the slow corner alone, and hold is repaired between them
 # with the fast corner alone: with both loaded, a generated clock's latency mixes them, which
 # misleads the balancing and the hold repair.
+# The hold step rewrites 4_cts.odb once for each new tree.
 cts: place
 	$(FLOW_MAKE) cts CORNERS=slow
-	$(FLOW_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_ROOT)/flow/hooks/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
+	if [ ! -f $(FLOW_RESULTS)/4_2_hold_fast.done ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_2_hold_fast.done ]; then \
+	  $(FLOW_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_ROOT)/flow/hooks/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast && \
+	  touch $(FLOW_RESULTS)/4_2_hold_fast.done; fi
 grt: cts
 	$(FLOW_MAKE) grt CORNERS=slow
 route: grt
-	$(FLOW_MAKE) route
+	$(FLOW_MAKE) route CORNERS=slow
 finish: route
 	$(FLOW_MAKE) finish
+
+# Picture of the final layout from the GDS
+layout-image:
+	klayout -b -r $(FLOW_ROOT)/scripts/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_WORK)/layout.png -rd width=600 > $(FLOW_LOGS)/layout_image.log 2>&1

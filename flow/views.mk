@@ -26,20 +26,26 @@ views: gds
 	cp $(FLOW_ROOT)/flow/sdc/func.sdc $(FLOW_ROOT)/flow/sdc/shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
-# Our own checks of the targets that the sign-off command does not measure
+# Our own checks of the targets that the sign-off command does not measure, on the database after
+# the ECO
 SIGNOFF_OWN = clock-check layout-check scan-sim xprop-sim
+SIGNOFF_OWN_FILES = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+  NETLIST=$(ECO_RESULTS)/6_final.v
 signoff-own:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_OWN); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_FILES); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# From a clean checkout: the flow to GDS, the full sign-off in both modes, then our own checks.
-# The sign-off verdict and the own checks both decide the result.
+# From a clean checkout: the flow to GDS, sign-off's timing of the flow's result (its extraction and
+# timing scripts feed the hold ECO), the ECO, the full sign-off in both modes on the ECO's database,
+# then our own checks. The sign-off verdict and the own checks both decide the result.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics,slack --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco; status=$$?; \
 	$(MAKE) --no-print-directory signoff-own; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0

@@ -23,7 +23,7 @@ def main():
             master = inst.getMaster()
             if master.isBlock():
                 kind = "macro"
-            elif master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+            elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_ANTENNACELL"):
                 continue
             else:
                 kind = re.split(r"[/.]", inst.getName(), maxsplit=1)[0] if "/" in inst.getName() else "top"

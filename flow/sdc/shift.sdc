@@ -21,6 +21,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop takes its SI input while shifting.
 set_case_analysis 1 [get_ports scan_en]
+# The shift protocol holds both resets released, so their release is not an event of this mode.
+set_case_analysis 1 [get_ports {rst_n obs_rst_n}]
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -39,7 +41,7 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64} {
 # Ports
 set port_budget [expr {0.4 * $scan_period}]
 set clock_ports [get_ports {clk_root clk_obs clk_scan axi_aclk}]
-set mode_ports [get_ports {scan_mode scan_en}]
+set mode_ports [get_ports {scan_mode scan_en rst_n obs_rst_n}]
 set data_inputs {}
 foreach port [all_inputs] {
   if {[lsearch -exact [concat $clock_ports $mode_ports] $port] < 0} {

@@ -703,8 +703,9 @@ module sardoal_dpd_tb;
       fail("AXI response without a transaction");
   end
 
+  // A fall before the first rise is the start value of a two-state gate simulation, not a pulse.
   always @(negedge axi_aclk) begin
-    if ($realtime - last_axi_rise < period_ns / 2.0 - 0.0015)
+    if (axi_edges > 0 && $realtime - last_axi_rise < period_ns / 2.0 - 0.0015)
       fail($sformatf("axi_aclk high pulse of %.4f ns", $realtime - last_axi_rise));
   end
 
