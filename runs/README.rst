@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one flow run of the full-size design (TAPS = 3). Setup slack is at the slow corner (SS) and hold slack at the
-fast corner (FF), with ideal clocks and placement parasitics, because no run has a clock tree yet. Overflow and DRC
-counts need global and detailed routing, which no run has reached. A record of each run that decided something is in this
-folder.
+Each row is one flow run of the full-size design (TAPS = 3). Up to trial4, setup slack is at the slow corner (SS) and
+hold slack at the fast corner (FF), with ideal clocks and placement parasitics. From full1 on, both are sign-off's worst
+over the modes and corners, with its own extraction; hold is the worst of SS, TT and FF. A record of each run that decided
+something is in this folder, and runs/signoff.csv holds the figures of the last full sign-off run.
 
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 Run        RTL               Stage reached               WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC   Cell area (um2)
@@ -16,7 +16,12 @@ trial3     2fb9dda           detailed placement          +79        0           
                                                                                                                macros
 trial4     2fb9dda           detailed placement          +154       0            -11         n/a       n/a   15,377 with
                              (VT recovery)                                                                     macros
+full1      2fb9dda           GDS, full sign-off          +39.9      0            -71.9       0         0     13,519 cells,
+                             (own clock scripts)                      (shift                           2,468 macros
+                                                                      SS)
+eco1       2fb9dda           hold ECO on full1, GDS,     see         see          see         0         0     13,571 cells,
+                             full sign-off               eco1.rst    eco1.rst     eco1.rst                     2,468 macros
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst`` and ``trial4.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst`` and ``eco1.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

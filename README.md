@@ -6,10 +6,12 @@ coefficients by QR-RLS on an on-block clk_div4 engine and refills its gain table
 soft-bit bus through two register stages. The SoC places two copies of the block. The design is one flat level,
 `sardoal_dpd`, with six SRAM macros (three gain tables, two capture buffers and the R-factor memory) and `TAPS = 3`.
 
-![Placed design](runs/place_trial4.png)
+![Routed design, cells by unit](runs/layout_full1.png)
 
-The figures below come from the commit that adds runs/trial4.rst (RTL as of `2fb9dda`) and the runs named in each row (runs/). The design is **not signed off**: it has
-been placed, but not yet taken through clock tree, routing and the full sign-off run.
+The figures below come from commit `f8f97ef` (RTL frozen at `2fb9dda`) and the runs named in each row (runs/). The
+design is **not signed off**. It is routed to GDS, and the first full sign-off run (runs/full1.rst) passed every layout
+check, setup at every corner and the own checks; the hold ECO that followed and the sign-off run on its database are in
+runs/eco1.rst.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -17,42 +19,61 @@ been placed, but not yet taken through clock tree, routing and the full sign-off
 | Pass-through latency | exactly 2 | 2 | bench `workload` |
 | Actuator throughput | 1 sample a cycle | 1.0 | bench `workload` |
 | Engine rate | at most 240 clk_div4 cycles a row | 224 | bench `workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff `function` |
-| Setup slack at SS after placement (ideal clocks) | within about 5% of each period | all met: clk_root +166, clk_div2 +160, clk_div4 +154, clk_obs +525, axi_aclk +780 ps | flow `trial4` |
-| Hold slack at FF after placement (before the tree) | repaired after the tree | -11 ps at macro inputs | flow `trial4` |
-| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 102,998 placed; 99,452 synthesized without buffers | flow `trial4`, signoff `size` |
-| Utilization at start | 52% | 52.0% (53.1% placed) | flow `trial4` |
-| Outline | 1.4 tall by 1 wide | core 145.4 by 203.6 um (1.40), die 149.7 by 207.9 um | flow `trial4` |
-| SLVT share | at most 28% of cells | 2.0% at placement (35.3% before the recovery step) | flow `trial4` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.1% branches | signoff `coverage` |
-| Signal routing | M1 to M7 | M2 to M7 set | flow configuration |
-| Skew, insertion, hold buffers, IR drop | see doc/specification.rst | not measured (no clock tree yet) | |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff `mutants` |
+| Setup slack, func | at least 0 at SS, TT, FF | +39.9, +199.0, +256.3 ps | signoff `slack`, full1 |
+| Hold slack, func | at least 0 at SS, TT, FF | +30.2, +9.9, -3.5 ps | signoff `slack`, full1 |
+| Hold slack, shift | at least 0 at SS, TT, FF | -71.9, -46.5, -34.2 ps (reset release and AXI inputs) | signoff `slack`, full1 |
+| Skew within each domain | at most 80 ps | SS 33.6 / 69.3 / 61.3 / 4.6 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 62.6 | own `clock-check`, full1 |
+| Skew at crossing registers | at most 80 ps | SS 49.5 (clk_div2), 37.8 (clk_div4); FF 58.8, 38.2 | own `clock-check`, full1 |
+| Insertion delay | 350 ps clk_root, 420 ps divided | SS 321.8 / 350.4 / 337.8 ps | own `clock-check`, full1 |
+| Hold buffers | under 8% of cell area | 2.15% (3,982 buffers) | own `layout-check`, full1 |
+| SLVT share | at most 28% of cells | 2.43% | own `layout-check`, full1 |
+| IR drop (estimate, typical macro views) | at most 3% | 2.25% VDD, 2.21% VSS | signoff `ir`, full1 |
+| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 violations, 0 antennas, DRC clean | flow and signoff `drc`, full1 |
+| Utilization at start | 52% | 52.0% at start, 54.5% routed (sign-off's measure) | flow, signoff |
+| Outline | 1.4 tall by 1 wide | core 145.368 by 203.58 um (1.40), die 149.688 by 207.9 um (31,120 um2) | signoff, full1 |
+| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 107,613 routed; 99,452 synthesized without buffers | signoff `size` |
+| Power (estimate) | none | 49.3 mW, 27.2 mW of it in the macros | signoff `power`, full1 |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the self-checking testbench (twelve runs, all passing on the RTL through
-`signoff run --only lock,design,bench`), the mutants check, the constraints for both modes, the flow through detailed
-placement on the banded floorplan with macros, pins, power grid and scan chains placed by our own scripts.
+Closed: the RTL of every unit at full size, frozen at `2fb9dda` (doc/specification.rst, section RTL freeze); the
+self-checking testbench (twelve runs); coverage and mutants; the constraints for both modes; the flow to GDS with our own
+floorplan, macro, pin, power-grid, scan, clock-tree, hold and ECO scripts; and in the sign-off run, every layout check
+(placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, clocks, electrical), equiv,
+setup in both modes at every corner, the insertion, skew, hold-buffer and SLVT targets, the scan shift simulation through
+all eight chains and the four-state reset simulation.
 
 Open, each listed in `signoff/pending` or in `runs/`:
-- clock tree, routing, GDS and the full sign-off run in both modes (not started)
-- coverage, gate-level simulation, equivalence, crossings and every layout and timing check of the sign-off command
-- the cell count is about twice the plan's 48,000-cell estimate (`doc/design_review.rst`, DR-18)
-- the own scripts for skew, insertion delay, hold-buffer share, SLVT share and the scan shift simulation are not written
+- hold in mode shift and at FF in mode func (full1), which the ECO addresses (runs/eco1.rst)
+- the `rtl` check: 809 registers differ from the RTL behind 603 points without a partner (synthesis merged or renamed
+  registers); equiv against synthesis passes
+- gate-level simulation: the bench read the start value of the two-state simulation as a pulse; the fixed bench runs on
+  the ECO database
+- `make signoff` has not been run from a clean checkout; its stages ran one by one in this checkout
+- the cell count is about twice the plan's 48,000-cell estimate (`doc/design_review.rst`, DR-18), and the engine takes
+  224 cycles a row against the plan's budget of 200 (inside the limit of 240)
+- the four-state simulation runs on the RTL as Yosys elaborates it, since Icarus does not compile three of the RTL files
 
 ## Build
 
 The project needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator 5, KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`, which is the project's sign-off:
+Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`, which is the project's sign-off:
 only its `SIGNOFF PASS` counts as signed off. `build/` is where all output goes; it may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the unit benches, synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), and `signoff run --early` on the placed database |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the unit benches, the four-state simulation and its failure on a bad input, synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make signoff FLOW_CORES=8` | from a clean checkout: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database and our own checks |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
-| `make place` | synthesis, floorplan, power grid and placement (`build/flow`) |
-| `make place-check` | the floorplan and scan rules on the placed database |
+| `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
+| `make eco` | the hold ECO on the routed database, as flow variant `eco` |
+| `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim` | the own checks; each has a `-bad` target that must see it fail on a bad input |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow and the fast corner (one session each), netlist, SPEF and the SDC of both modes |
+
+The routed runs used eight threads (`FLOW_CORES=8`); CI places with six.
 
 ## Layout of the repository
 
@@ -63,7 +84,8 @@ only its `SIGNOFF PASS` counts as signed off. `build/` is where all output goes;
 | tests/tb/, tests/cases/ | the top-level testbench and its generated vectors with their generator |
 | tests/unit/ | unit benches |
 | flow/ | OpenROAD-flow-scripts configuration, constraints for `func` and `shift`, and hook scripts |
-| scripts/ | own checks and pictures |
+| scripts/ | own checks, view writers and pictures |
+| tests/scan/, tests/xprop/ | the scan shift simulation and the four-state reset simulation |
 | signoff/ | the specification's limits, the sign-off configuration and the list of open items |
 | doc/ | specification, interface, unit documents, design review and integration notes |
 | runs/ | the runs table and a record of each run that decided something |
