@@ -11,16 +11,19 @@ Hand-off views
 =================== ==================================================================================================
 View                Contents
 =================== ==================================================================================================
-GDS                 routed layout of the block, macros included
-LEF abstract        outline, pins on their sides and layers, obstructions for M1 to M7, supply pins on M8 and M9
-Liberty             port timing model at SS (0.63 V, 100 °C), TT (0.7 V, 25 °C) and FF (0.77 V, 0 °C)
-Netlist             gate-level Verilog after routing, with the scan chains stitched
-SPEF                parasitics of the routed block at each extraction corner
-SDC                 one file for mode ``func`` and one for mode ``shift``
+GDS                 routed layout of the block; the kit's SRAM macros have no layout and stay empty cells in it
+LEF abstract        outline, pins on their sides and layers, obstructions of the routing layers
+Liberty             port timing model at SS and at FF, each written in a session with that corner alone
+Netlist             gate-level Verilog after routing and the hold ECO, with the scan chains stitched
+SPEF                parasitics of the routed block (the kit has one set of extraction rules for every corner)
+SDC                 one file for mode ``func`` and one for mode ``shift``; both source the sign-off command's
+                    clock-arrival helpers for the port budgets
 =================== ==================================================================================================
 
 The macro Liberty views of the kit are typical only. Any timing figure that passes through a macro carries a 10%
-derate and is an estimate until characterized views exist. The views are rebuilt from a clean checkout by the Makefile.
+derate and is an estimate until characterized views exist. ``make views`` writes the views into build/views from the
+database after the hold ECO. The timing models leave the input driver out, since the integrator's own driver comes on
+top.
 
 Placement and pins
 ------------------

@@ -19,8 +19,8 @@ trial4     2fb9dda           detailed placement          +154       0           
 full1      2fb9dda           GDS, full sign-off          +39.9      0            -71.9       0         0     13,519 cells,
                              (own clock scripts)                      (shift                           2,468 macros
                                                                       SS)
-eco1       2fb9dda           hold ECO on full1, GDS,     see         see          see         0         0     13,571 cells,
-                             full sign-off               eco1.rst    eco1.rst     eco1.rst                     2,468 macros
+eco1       2fb9dda           hold ECO on full1, GDS,     +38.5       0            +9.6        0         0     13,571 cells,
+                             full sign-off (OPEN: rtl)                            (func FF)                    2,468 macros
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
 Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst`` and ``eco1.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for

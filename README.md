@@ -8,10 +8,9 @@ soft-bit bus through two register stages. The SoC places two copies of the block
 
 ![Routed design, cells by unit](runs/layout_full1.png)
 
-The figures below come from commit `f8f97ef` (RTL frozen at `2fb9dda`) and the runs named in each row (runs/). The
-design is **not signed off**. It is routed to GDS, and the first full sign-off run (runs/full1.rst) passed every layout
-check, setup at every corner and the own checks; the hold ECO that followed and the sign-off run on its database are in
-runs/eco1.rst.
+The figures below come from commit `29ebf47` (RTL frozen at `2fb9dda`) and the runs named in each row (runs/). The
+design is **not signed off**: the full sign-off run on the routed design after the hold ECO (runs/eco1.rst) ends
+`SIGNOFF OPEN`, with 27 checks passed and the `rtl` check open.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,40 +20,40 @@ runs/eco1.rst.
 | Engine rate | at most 240 clk_div4 cycles a row | 224 | bench `workload` |
 | Coverage | 90% of lines and branches | 98.4% lines, 97.1% branches | signoff `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff `mutants` |
-| Setup slack, func | at least 0 at SS, TT, FF | +39.9, +199.0, +256.3 ps | signoff `slack`, full1 |
-| Hold slack, func | at least 0 at SS, TT, FF | +30.2, +9.9, -3.5 ps | signoff `slack`, full1 |
-| Hold slack, shift | at least 0 at SS, TT, FF | -71.9, -46.5, -34.2 ps (reset release and AXI inputs) | signoff `slack`, full1 |
-| Skew within each domain | at most 80 ps | SS 33.6 / 69.3 / 61.3 / 4.6 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 62.6 | own `clock-check`, full1 |
-| Skew at crossing registers | at most 80 ps | SS 49.5 (clk_div2), 37.8 (clk_div4); FF 58.8, 38.2 | own `clock-check`, full1 |
-| Insertion delay | 350 ps clk_root, 420 ps divided | SS 321.8 / 350.4 / 337.8 ps | own `clock-check`, full1 |
-| Hold buffers | under 8% of cell area | 2.15% (3,982 buffers) | own `layout-check`, full1 |
-| SLVT share | at most 28% of cells | 2.43% | own `layout-check`, full1 |
-| IR drop (estimate, typical macro views) | at most 3% | 2.25% VDD, 2.21% VSS | signoff `ir`, full1 |
-| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 violations, 0 antennas, DRC clean | flow and signoff `drc`, full1 |
-| Utilization at start | 52% | 52.0% at start, 54.5% routed (sign-off's measure) | flow, signoff |
-| Outline | 1.4 tall by 1 wide | core 145.368 by 203.58 um (1.40), die 149.688 by 207.9 um (31,120 um2) | signoff, full1 |
-| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 107,613 routed; 99,452 synthesized without buffers | signoff `size` |
-| Power (estimate) | none | 49.3 mW, 27.2 mW of it in the macros | signoff `power`, full1 |
+| Setup slack, func | at least 0 at SS, TT, FF | +38.5, +199.0, +256.1 ps | signoff `slack`, eco1 |
+| Hold slack, func | at least 0 at SS, TT, FF | +34.3, +17.6, +9.6 ps | signoff `slack`, eco1 |
+| Setup and hold slack, shift | at least 0 at SS, TT, FF | setup +5,192 ps or more; hold +34.2, +21.0, +13.4 ps | signoff `slack`, eco1 |
+| Skew within each domain | at most 80 ps | SS 33.4 / 69.3 / 61.5 / 4.6 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 62.7 | own `clock-check`, eco1 |
+| Skew at crossing registers | at most 80 ps | SS 49.9 (clk_div2), 37.8 (clk_div4); FF 59.0, 38.4 | own `clock-check`, eco1 |
+| Insertion delay | 350 ps clk_root, 420 ps divided | SS 321.8 / 350.7 / 338.2 ps; FF 187.0 / 233.1 / 213.9 | own `clock-check`, eco1 |
+| Hold buffers | under 8% of cell area | 2.52% (4,689 buffers) | own `layout-check`, eco1 |
+| SLVT share | at most 28% of cells | 2.42% | own `layout-check`, eco1 |
+| IR drop (estimate, typical macro views) | at most 3% | 2.25% VDD, 2.21% VSS | signoff `ir`, eco1 |
+| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow (full1), signoff `routing`, `drc`, `lvs`, eco1 |
+| Utilization at start | 52% | 52.0% at start, 54.6% routed (sign-off's measure) | flow, signoff |
+| Outline | 1.4 tall by 1 wide | core 145.368 by 203.58 um (1.40), die 149.688 by 207.9 um (31,120 um2) | signoff, eco1 |
+| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 108,320 routed; 99,452 synthesized without buffers | signoff `size` |
+| Power (estimate) | none | 49.4 mW at TT, 27.2 mW of it in the macros | signoff `power`, eco1 |
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, frozen at `2fb9dda` (doc/specification.rst, section RTL freeze); the
-self-checking testbench (twelve runs); coverage and mutants; the constraints for both modes; the flow to GDS with our own
-floorplan, macro, pin, power-grid, scan, clock-tree, hold and ECO scripts; and in the sign-off run, every layout check
-(placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, clocks, electrical), equiv,
-setup in both modes at every corner, the insertion, skew, hold-buffer and SLVT targets, the scan shift simulation through
-all eight chains and the four-state reset simulation.
+self-checking testbench (twelve runs); and in the sign-off run on the ECO's database, every check but rtl: bench,
+coverage, mutants, gate simulation, size, structure, equiv, crossings, placement, macros, grid, routing, power, IR drop,
+DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF, clocks, electrical, the constraints checks and goals.
+Our own checks pass on the same database: insertion, skew, hold-buffer and SLVT targets, the scan shift simulation through
+all eight chains and the four-state reset simulation, and each fails on its bad input.
 
 Open, each listed in `signoff/pending` or in `runs/`:
-- hold in mode shift and at FF in mode func (full1), which the ECO addresses (runs/eco1.rst)
-- the `rtl` check: 809 registers differ from the RTL behind 603 points without a partner (synthesis merged or renamed
-  registers); equiv against synthesis passes
-- gate-level simulation: the bench read the start value of the two-state simulation as a pulse; the fixed bench runs on
-  the ECO database
-- `make signoff` has not been run from a clean checkout; its stages ran one by one in this checkout
+- the `rtl` check: 809 registers and 13 macro inputs differ from the RTL behind points without a partner, since
+  synthesis merged or renamed registers; equiv against synthesis and the gate simulations pass (runs/eco1.rst)
+- `make signoff` has not been run from a clean checkout; its stages ran one by one in this checkout (runs/full1.rst,
+  runs/eco1.rst)
 - the cell count is about twice the plan's 48,000-cell estimate (`doc/design_review.rst`, DR-18), and the engine takes
   224 cycles a row against the plan's budget of 200 (inside the limit of 240)
 - the four-state simulation runs on the RTL as Yosys elaborates it, since Icarus does not compile three of the RTL files
+  (enum casts and an array driven partly by `assign`)
+- the routed runs used eight threads; CI places with six, so its placement is not the routed one
 
 ## Build
 
@@ -73,7 +72,6 @@ only its `SIGNOFF PASS` counts as signed off. `build/` is where all output goes;
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim` | the own checks; each has a `-bad` target that must see it fail on a bad input |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow and the fast corner (one session each), netlist, SPEF and the SDC of both modes |
 
-The routed runs used eight threads (`FLOW_CORES=8`); CI places with six.
 
 ## Layout of the repository
 
