@@ -81,9 +81,7 @@ export PRE_DETAIL_PLACE_TCL = $(SARDOAL_FLOW_DIR)/hooks/vt_recovery.tcl
 # SLVT buffers keep the insertion delay inside its budget. The tree's nets keep the default rule,
 # since repair after the tree stops on non-default rules (ODB-0445).
 export PRE_CTS_TCL = $(SARDOAL_FLOW_DIR)/hooks/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none -sink_clustering_size 20 -sink_clustering_max_diameter 40 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SARDOAL_FLOW_DIR)/hooks/post_cts.tcl
 # Hold is repaired with a margin at both corners; the macros' inputs need 50 ps.
