@@ -126,3 +126,9 @@ max = 14
 figure = "bench_passthrough_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 52% utilization at start, 1.4 tall by 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 31119
+max = 31121
