@@ -122,6 +122,8 @@ TABLE_WINDOW slope write while engine_refill or swap_pending       SLVERR       
 COMMAND.table_swap while engine_refill or swap_pending             SLVERR       none
 COEF_WINDOW read while CONTROL.engine_reset, engine_busy or        SLVERR       none
 engine_refill is set
+COEF_WINDOW read before any refill has completed since rst_n, or   SLVERR       none; the read returns 0
+after a refill that CONTROL.engine_reset cut short
 ================================================================== ============ ==============================================
 
 Register map
@@ -233,7 +235,11 @@ Gains and slopes are signed Q2.14. A software load therefore writes the gain wor
 and then writes COMMAND.table_swap.
 
 The coefficient window returns, at word w = (offset - 0x3000) / 4, part I (w even) or part Q (w odd) of coefficient w / 2,
-in element order (doc/capture.rst) and in the 32-bit format given in doc/engine.rst.
+in element order (doc/capture.rst) and in the 32-bit format given in doc/engine.rst. The coefficients are those of the
+last fit whose refill ran to its end. Until the first such refill after rst_n, every coefficient read gets SLVERR and
+returns 0, and so does every read after a refill that CONTROL.engine_reset cut short, until the next refill completes.
+An engine reset while no refill runs leaves the coefficients readable. A read in the first clk_div4 cycle after the
+refill ends is answered with OKAY.
 
 Requests that meet
 ------------------

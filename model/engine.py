@@ -161,10 +161,20 @@ class Engine:
         self.reset()
 
     def reset(self):
+        self.reset_rows()
+        self.coefficients = [(0, 0)] * ELEMENTS
+        self.coefficients_valid = False
+
+    def engine_reset(self, in_refill):
+        # A refill cut short leaves the coefficient area half written
+        self.reset_rows()
+        if in_refill:
+            self.coefficients_valid = False
+
+    def reset_rows(self):
         self.r = [[(0, 0)] * ELEMENTS for _ in range(ELEMENTS)]
         self.diagonal = [0] * ELEMENTS
         self.z = [(0, 0)] * ELEMENTS
-        self.coefficients = [(0, 0)] * ELEMENTS
 
     # Row update
     def update(self, row_int):
@@ -219,6 +229,7 @@ class Engine:
                 else:
                     a_im[k] = quotient
         self.coefficients = list(zip(a_re, a_im))
+        self.coefficients_valid = True
         return self.coefficients
 
     # Table evaluation
@@ -251,6 +262,12 @@ class Engine:
             out.append(re & 0xFFFFFFFF)
             out.append(im & 0xFFFFFFFF)
         return out
+
+    def coefficient_read(self, word):
+        """AXI response and data of a COEF_WINDOW read while the engine is idle."""
+        if not self.coefficients_valid:
+            return "SLVERR", 0
+        return "OKAY", self.coefficient_words()[word]
 
 
 def divide(numerator, divisor):

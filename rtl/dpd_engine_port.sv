@@ -61,10 +61,13 @@ module dpd_engine_port #(
   logic       host_swap;
   logic       host_reject;
   logic       read_part;
+  logic       coef_valid;
+  logic       refill_seen;
+  logic       coef_ready;
 
   assign pending = (host_req != host_ack) && !reading;
   assign table_ok = !refill && tables_writable && (32'(host_addr[8:7]) < TAPS);
-  assign read_ok = !engine_in_reset && !busy && !refill && (host_addr < 9'd28);
+  assign read_ok = coef_ready && !engine_in_reset && !busy && !refill && (host_addr < 9'd28);
   assign swap_ok = !refill && tables_writable;
 
   always_comb begin
@@ -92,6 +95,24 @@ module dpd_engine_port #(
       endcase
     end
   end
+
+  // Coefficients are readable once a refill has run to its end, so a read before the first fit or
+  // after a refill cut short by the engine reset gets SLVERR instead of the macro's old contents.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+      refill_seen <= 1'b0;
+    end else begin
+      refill_seen <= refill && !engine_in_reset;
+      if (refill) begin
+        coef_valid <= 1'b0;
+      end else if (refill_seen) begin
+        coef_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign coef_ready = coef_valid || refill_seen;
 
   // Swap request toggle, cleared only by the clk_div4 domain reset
   always_ff @(posedge clk) begin

@@ -77,11 +77,15 @@ module dpd_engine_rotator #(
     end
   end
 
-  // Phase CORDIC stages
-  logic                 a_valid [STAGES+1];
-  logic [8:0]           a_tag   [STAGES+1];
-  logic signed [AW-1:0] a_x     [STAGES+1];
-  logic signed [AW-1:0] a_y     [STAGES+1];
+  // Phase CORDIC stages: a_*[s] is the input of stage s, and a_*_q[s] its output register
+  logic                 a_valid   [STAGES+1];
+  logic [8:0]           a_tag     [STAGES+1];
+  logic signed [AW-1:0] a_x       [STAGES+1];
+  logic signed [AW-1:0] a_y       [STAGES+1];
+  logic                 a_valid_q [STAGES];
+  logic [8:0]           a_tag_q   [STAGES];
+  logic signed [AW-1:0] a_x_q     [STAGES];
+  logic signed [AW-1:0] a_y_q     [STAGES];
 
   assign a_valid[0] = s0_valid;
   assign a_tag[0] = s0_tag;
@@ -122,17 +126,22 @@ module dpd_engine_rotator #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        a_valid[s+1] <= 1'b0;
+        a_valid_q[s] <= 1'b0;
       end else begin
-        a_valid[s+1] <= a_valid[s];
+        a_valid_q[s] <= a_valid[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      a_tag[s+1] <= a_tag[s];
-      a_x[s+1] <= x_next[0];
-      a_y[s+1] <= y_next[0];
+      a_tag_q[s] <= a_tag[s];
+      a_x_q[s] <= x_next[0];
+      a_y_q[s] <= y_next[0];
     end
+
+    assign a_valid[s+1] = a_valid_q[s];
+    assign a_tag[s+1] = a_tag_q[s];
+    assign a_x[s+1] = a_x_q[s];
+    assign a_y[s+1] = a_y_q[s];
   end
 
   // Port read and operand select taps
@@ -173,11 +182,16 @@ module dpd_engine_rotator #(
     second_operand <= operand_im_q;
   end
 
-  logic                 b_valid [STAGES+1];
-  logic                 b_lane  [STAGES+1];
-  logic [8:0]           b_tag   [STAGES+1];
-  logic signed [BW-1:0] b_x     [STAGES+1];
-  logic signed [BW-1:0] b_y     [STAGES+1];
+  logic                 b_valid   [STAGES+1];
+  logic                 b_lane    [STAGES+1];
+  logic [8:0]           b_tag     [STAGES+1];
+  logic signed [BW-1:0] b_x       [STAGES+1];
+  logic signed [BW-1:0] b_y       [STAGES+1];
+  logic                 b_valid_q [STAGES];
+  logic                 b_lane_q  [STAGES];
+  logic [8:0]           b_tag_q   [STAGES];
+  logic signed [BW-1:0] b_x_q     [STAGES];
+  logic signed [BW-1:0] b_y_q     [STAGES];
 
   assign b_valid[0] = a_valid[STAGES] || second_lane;
   assign b_lane[0] = second_lane;
@@ -219,18 +233,24 @@ module dpd_engine_rotator #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        b_valid[s+1] <= 1'b0;
+        b_valid_q[s] <= 1'b0;
       end else begin
-        b_valid[s+1] <= b_valid[s];
+        b_valid_q[s] <= b_valid[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      b_lane[s+1] <= b_lane[s];
-      b_tag[s+1] <= b_tag[s];
-      b_x[s+1] <= x_next[0];
-      b_y[s+1] <= y_next[0];
+      b_lane_q[s] <= b_lane[s];
+      b_tag_q[s] <= b_tag[s];
+      b_x_q[s] <= x_next[0];
+      b_y_q[s] <= y_next[0];
     end
+
+    assign b_valid[s+1] = b_valid_q[s];
+    assign b_lane[s+1] = b_lane_q[s];
+    assign b_tag[s+1] = b_tag_q[s];
+    assign b_x[s+1] = b_x_q[s];
+    assign b_y[s+1] = b_y_q[s];
   end
 
   // Gain compensation and forgetting factor. A leading element has no imaginary lane, so it

@@ -362,7 +362,11 @@ module dpd_engine_solver #(
         end
         SUB_LOOP: begin
           term <= 1'b0;
-          state <= (j == 4'd14) ? DIV_PREP : SUB_READ_R;
+          if (j == 4'd14) begin
+            state <= DIV_PREP;
+          end else begin
+            state <= SUB_READ_R;
+          end
         end
         SUB_READ_R: begin
           state <= SUB_READ_C;
@@ -398,7 +402,11 @@ module dpd_engine_solver #(
           multiplicand <= {2'd0, diagonal[30:0], 31'd0};
           booth <= 33'd0;
           steps <= 5'd0;
-          state <= (diagonal == 32'sd0) ? DIV_SIGN : DIV_STEP;
+          if (diagonal == 32'sd0) begin
+            state <= DIV_SIGN;
+          end else begin
+            state <= DIV_STEP;
+          end
         end
         DIV_STEP: begin
           if (!add_sum[64]) begin
@@ -461,20 +469,33 @@ module dpd_engine_solver #(
           steps <= steps - 5'd1;
           if (steps == 5'd1) begin
             order <= order + 3'd1;
-            state <= (order + 3'd1 == tap_orders(tap)) ? TBL_POINT : TBL_READ;
+            if (order + 3'd1 == tap_orders(tap)) begin
+              state <= TBL_POINT;
+            end else begin
+              state <= TBL_READ;
+            end
           end
         end
         TBL_POINT: begin
           point[part] <= rounded;
           part <= ~part;
-          state <= part ? TBL_EMIT : TBL_START;
+          if (part) begin
+            state <= TBL_EMIT;
+          end else begin
+            state <= TBL_START;
+          end
         end
         TBL_EMIT: begin
-          previous <= point;
+          previous[0] <= point[0];
+          previous[1] <= point[1];
           if (bin == 6'd32) begin
             bin <= 6'd0;
             tap <= tap + 2'd1;
-            state <= (tap == 2'(TAPS - 1)) ? FINISH : TBL_START;
+            if (tap == 2'(TAPS - 1)) begin
+              state <= FINISH;
+            end else begin
+              state <= TBL_START;
+            end
           end else begin
             bin <= bin + 6'd1;
             state <= TBL_START;

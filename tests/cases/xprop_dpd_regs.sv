@@ -230,12 +230,20 @@ module dpd_regs #(
 
         WRITE_ADDRESS: begin
           write_ready <= 1'b0;
-          state <= write_accept ? WRITE_DECODE : IDLE;
+          if (write_accept) begin
+            state <= WRITE_DECODE;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         READ_ADDRESS: begin
           read_ready <= 1'b0;
-          state <= read_accept ? READ_DECODE : IDLE;
+          if (read_accept) begin
+            state <= READ_DECODE;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         WRITE_DECODE: begin
