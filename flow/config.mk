@@ -38,6 +38,8 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
+# Our own synthesis script keeps the RTL's register names (hooks/synth.tcl).
+export SYNTH_SCRIPT = $(SARDOAL_FLOW_DIR)/hooks/synth.tcl
 # The engine's constant tables are case ROMs that map to logic, above the default guard of 4 kbit.
 export SYNTH_MEMORY_MAX_BITS = 16384
 
@@ -52,6 +54,9 @@ export LAYER_PARASITICS_FILE = $(SARDOAL_FLOW_DIR)/hooks/layer_rc.tcl
 export SARDOAL_CORE_UTILIZATION = 52
 export SARDOAL_BAND_UTILIZATION = 55
 export SARDOAL_CORE_ASPECT = 1.4
+# Core of the outline frozen at RTL freeze (52% of the first synthesis, 1.4 tall by 1 wide); the
+# die adds 2.16 um on each side, 149.688 by 207.9 um.
+export SARDOAL_CORE_SIZE = 145.368 203.58
 export PRE_FLOORPLAN_TCL = $(SARDOAL_FLOW_DIR)/hooks/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(SARDOAL_FLOW_DIR)/hooks/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SARDOAL_FLOW_DIR)/hooks/macro_place.tcl

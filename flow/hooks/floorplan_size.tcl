@@ -42,6 +42,11 @@ proc sardoal_size_floorplan {} {
   set width [expr {ceil(sqrt($core_area / $aspect) / $site) * $site}]
   set height [expr {ceil($width * $aspect / $row) * $row}]
 
+  # The outline was frozen with the RTL, so a later synthesis keeps it and only the bands move
+  if {[info exists ::env(SARDOAL_CORE_SIZE)] && $::env(SARDOAL_CORE_SIZE) ne ""} {
+    lassign $::env(SARDOAL_CORE_SIZE) width height
+  }
+
   # Need of each band at the band target, and the least height that holds its macros
   foreach band $::sardoal_bands {
     set need($band) [expr {($cell_area($band) + $macro_area($band)) / $band_utilization}]

@@ -1,0 +1,65 @@
+# Synthesis of sardoal_dpd, in place of the flow's stock script (SYNTH_SCRIPT)
+#
+# It follows the stock sequence (coarse synthesis, hierarchy kept above SYNTH_MINIMUM_KEEP_SIZE,
+# fine synthesis, flip-flop mapping, ABC, ties) with three changes, so that every register of the
+# netlist keeps the name that it has in the RTL:
+# - arrays and case tables become registers and logic straight after elaboration, as the RTL reads,
+#   so no register is merged into a memory read port and no array is widened into one word;
+# - state machines keep their RTL encoding (no FSM extraction or recoding);
+# - before the flip-flops are mapped, nets are split to single bits and each flip-flop is named
+#   after the register bit that it drives.
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+hierarchy -check -top $::env(DESIGN_NAME)
+
+set synth_full_args [concat [env_var_or_empty SYNTH_ARGS] \
+  "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"]
+
+# Processes, then every array and case table to registers and logic
+yosys proc
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
+# Coarse synthesis with the hierarchy, then keep every module above the minimum size
+synth -run coarse:fine -nofsm
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine -nofsm {*}$synth_full_args
+
+# Fine synthesis
+synth -top $::env(DESIGN_NAME) -run fine: -nofsm {*}$synth_full_args
+
+chformal -remove
+delete t:\$print
+
+# Register names: one net a bit, each flip-flop named after the bit it drives
+splitnets
+yosys rename -wire t:\$_*DFF*
+opt -purge
+
+# Flip-flops, then the logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+if { $::env(SYNTH_INSBUF) } {
+  insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+}
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+log_cmd exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
