@@ -3,7 +3,9 @@
 FLOW_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_CORES ?= 6
+# Placement, the tree and routing give the same database only at the same thread count, so CI and
+# make signoff both run at eight.
+override FLOW_CORES := 8
 FLOW_VARIANT ?= base
 FLOW_PYTHON ?= python3
 
