@@ -10,6 +10,7 @@ include flow/checks.mk
 include flow/sims.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/signoff.mk
 
 .PHONY: all ci unit bench function early
 
@@ -34,9 +35,15 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
-# Continuous integration: each step runs, and the summary line counts them
+# Continuous integration: two lanes side by side, the flow through placement with the checks on
+# its database, and the function checks and simulations on the RTL. Each step runs, and the
+# summary line counts them.
 # The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
-CI_STEPS = function unit xprop-sim xprop-sim-bad place place-check place-check-bad early scan-sim-place scan-sim-place-bad
+CI_FLOW_STEPS = place place-check place-check-bad early scan-sim-place scan-sim-place-bad
+CI_RTL_STEPS = function unit xprop-sim xprop-sim-bad
+CI_LOG = $(BUILD)/ci
+# The function lane shares the machine with the eight placement threads.
+CI_SIGNOFF_CORES = 6
 
 scan-sim-place:
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_RESULTS)/3_place.odb SIMS_WORK=$(BUILD)/sims/place
@@ -44,11 +51,22 @@ scan-sim-place-bad:
 	$(MAKE) --no-print-directory scan-sim-bad NETLIST=$(FLOW_RESULTS)/3_place.odb SIMS_WORK=$(BUILD)/sims/place
 
 .PHONY: scan-sim-place scan-sim-place-bad
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+ci-lane:
+	@for step in $(STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; fi; \
+	done
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FLOW_STEPS)" 2>&1 | tee $(CI_LOG)/flow.log | sed -u 's/^/[flow] /' & \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_RTL_STEPS)" SIGNOFF_CORES=$(CI_SIGNOFF_CORES) 2>&1 \
+	  | tee $(CI_LOG)/rtl.log | sed -u 's/^/[rtl] /' & \
+	wait; \
+	passed=`cat $(CI_LOG)/flow.log $(CI_LOG)/rtl.log | grep -c '^=== .* passed$$'`; \
+	failed=`cat $(CI_LOG)/flow.log $(CI_LOG)/rtl.log | grep -c '^=== .* FAILED$$'`; \
+	grep -h '^=== .* FAILED$$' $(CI_LOG)/flow.log $(CI_LOG)/rtl.log || true; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$((passed + failed)) -eq $(words $(CI_FLOW_STEPS) $(CI_RTL_STEPS))
+
+.PHONY: ci-lane
