@@ -1,121 +1,251 @@
 Sardoal-DPD integration notes
 =============================
 
-Sardoal-DPD is delivered as one hard macro, ``sardoal_dpd``, in the ASAP7 kit. The SoC places two copies, one for each
-transmit chain, and each copy needs its own clocks, resets, AXI4-Lite port and supply connection as described below.
-The ports and registers are specified in doc/interface.rst and the budgets in doc/specification.rst.
+Sardoal-DPD is delivered as one hard macro, ``sardoal_dpd``, in the ASAP7 kit. Its die is 149.688 um wide and 207.9 um
+tall, with the core 2.16 um inside each edge, and the outline is fixed at RTL freeze. The SoC places two copies, one for
+each transmit chain. Each copy has its own full set of ports, and the two copies have no signal between them. The ID
+register reads the same value in both, so firmware tells them apart by their place in the SoC address map.
 
-Hand-off views
---------------
+The measured figures below come from the run eco1, the hold ECO on the routed block and the full sign-off run on its
+database, and each table that holds a figure names the run that made it. A later run replaces them table by table. The
+block is not signed off yet. The sign-off run of eco1 ends ``SIGNOFF OPEN``, with only the rtl check open. Every figure
+that passes through an SRAM macro rests on the kit's typical-only macro views and is an estimate.
 
-=================== ==================================================================================================
-View                Contents
-=================== ==================================================================================================
-GDS                 routed layout of the block; the kit's SRAM macros have no layout and stay empty cells in it
-LEF abstract        outline, pins on their sides and layers, obstructions of the routing layers
-Liberty             port timing model at SS and at FF, each written in a session with that corner alone
-Netlist             gate-level Verilog after routing and the hold ECO, with the scan chains stitched
-SPEF                parasitics of the routed block (the kit has one set of extraction rules for every corner)
-SDC                 one file for mode ``func`` and one for mode ``shift``; both source the sign-off command's
-                    clock-arrival helpers for the port budgets
-=================== ==================================================================================================
+Placement and orientation
+-------------------------
 
-The macro Liberty views of the kit are typical only. Any timing figure that passes through a macro carries a 10%
-derate and is an estimate until characterized views exist. ``make views`` writes the views into build/views from the
-database after the hold ECO. The timing models leave the input driver out, since the integrator's own driver comes on
-top.
+We lay the block out along its data flow, and the SoC floorplan should follow it. The west edge faces the transmit
+sample source and the demodulator, the east edge faces the DAC and the LDPC decoder, the north edge faces the
+observation receiver, and the south edge faces the transmit PLL, the reset source, the control bridge and the test
+controller.
 
-Placement and pins
-------------------
+Both copies must be placed in orientation R0, unrotated and unmirrored, with their origin on a multiple of 0.192 um in x
+and in y. The west and east pins are on the horizontal layers M4 and M6, the north and south pins on the vertical layers
+M5 and M7, and the supply straps on M8 (horizontal) and M9 (vertical). A quarter turn would bring the M4 and M6 pins to
+edges where those horizontal layers can't reach them in their own direction, and would turn the straps across the SoC's
+grid. A mirror keeps the directions but moves pins off the kit's routing tracks, since the tracks do not lie
+symmetrically across the outline. Mirrored about the vertical axis, the M5 pins (48 nm pitch) and the M7 pins (64 nm
+pitch) can't both land on tracks for any x offset, and mirrored about the horizontal axis the M4 and M6 pins fail in the
+same way. R0 on the 0.192 um grid (the common multiple of the two pitches) puts every one of the 768 signal pins on a
+track, assuming the SoC uses the kit's own track offsets.
 
-The block is 1.4 times as tall as it is wide, with the outline fixed at RTL freeze. Pins are placed by data flow:
+The LEF abstract blocks M1 to M9 over the whole outline, so SoC routing goes around the block and not across it.
 
-======= ===========================================================================================================
-Side    Pins
-======= ===========================================================================================================
-West    tx_in_data, tx_in_valid, pt_in_data, pt_in_valid (pass-through pins in the south part of the edge)
-East    dac_out_data, dac_out_valid, pt_out_data, pt_out_valid (pass-through pins in the south part of the edge)
-North   clk_obs, obs_rst_n, obs_in_data, obs_in_valid
-South   clk_root, clk_scan, rst_n, scan_mode, scan_en, scan_in, scan_out, axi_aclk, the AXI4-Lite port and irq
-======= ===========================================================================================================
+Signal pins
+-----------
 
-The block should be placed with its west edge toward the transmit data source, its east edge toward the DAC and the
-LDPC decoder, its north edge toward the observation receiver and its south edge toward the PLL and the control bridge.
-The block uses M1 to M7 for its signals and M8 and M9 for its supply straps. SoC routing over the block must stay clear of them.
+Positions are measured along the edge from the die's south-west corner, in the abstract of eco1.
+
+====== ============================================ ======== ====== ==================================
+Side   Ports                                        Layers   Pins   Position (um, eco1)
+====== ============================================ ======== ====== ==================================
+West   pt_in_data, pt_in_valid                      M4, M6   257    y 2.19 to 22.57
+West   tx_in_data, tx_in_valid                      M4, M6   33     y 22.67 to 37.14
+East   pt_out_data, pt_out_valid                    M4, M6   257    y 2.19 to 22.57
+East   dac_out_data, dac_out_valid                  M4       33     y 68.94 to 72.88
+North  clk_obs, obs_rst_n                           M7       2      x 75.15 and 79.12
+North  obs_in_data, obs_in_valid                    M5       49     x 87.37 to 91.98
+South  AXI4-Lite port (aw, w, b, ar and r)          M5, M7   114    x 36.88 to 68.24
+South  axi_aclk, scan_mode, clk_scan, clk_root,     M5       5      x 71.92 to 77.77
+       rst_n
+South  irq, scan_en, scan_in[7:0], scan_out[7:0]    M5       18     x 78.92 to 118.38
+====== ============================================ ======== ====== ==================================
+
+The pass-through pins sit in the south part of the west and east edges, at the two ends of the 256-bit corridor between
+the pass-through register stages. The block is timed with every input driven by BUFx4_ASAP7_75t_R and every output
+loading 5 fF. An SoC driver that is weaker, or a heavier load, has to be timed with the Liberty views, which leave the
+input driver out.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are maximum input and output delays outside the block. They count from the mean clock arrival at the block's
+port registers, except on the AXI port, whose budgets count from the axi_aclk pin. Every minimum delay is 0 ps.
+
+============================================ ===============================================================
+Ports                                        Budget outside the block
+============================================ ===============================================================
+tx_in_data, tx_in_valid                      400 ps input delay on clk_root
+pt_in_data, pt_in_valid                      500 ps input delay on clk_root
+dac_out_data, dac_out_valid                  470 ps output delay on clk_root
+pt_out_data, pt_out_valid                    500 ps output delay on clk_root
+obs_in_data, obs_in_valid                    750 ps input delay on clk_obs
+AXI4-Lite inputs, AXI4-Lite outputs and irq  850 ps on axi_aclk at its pin, in and out
+scan_in, scan_out in mode ``shift``          40% of the clk_scan period (4,000 ps), in and out
+scan_in, scan_out in mode ``func``           40% of the clk_root period, or of the clk_obs period for chain 7
+============================================ ===============================================================
+
+rst_n and obs_rst_n are asynchronous and have no budget at the ports.
 
 Clocks
 ------
 
-========== ==================================== =================================================================
-Clock      Source                               Requirement
-========== ==================================== =================================================================
-clk_root   transmit PLL, south edge             1.0625 GHz (941.176 ps)
-clk_obs    observation receiver, north edge     531.25 MHz nominal, asynchronous; must run whenever obs_rst_n
-                                                or rst_n is low
-clk_scan   test controller, south edge          100 MHz, scan shift only
-axi_aclk   output of the block, south edge      clk_div2 forwarded, 531.25 MHz
-========== ==================================== =================================================================
+========== ====== ================================ =================================================================
+Clock      Pin    Rate                             Notes
+========== ====== ================================ =================================================================
+clk_root   south  1.0625 GHz (941.176 ps)          master clock of the block
+axi_aclk   south  531.25 MHz (1,882.353 ps)        output, clk_div2 forwarded, high for 470 ps of each period
+clk_obs    north  531.25 MHz nominal               asynchronous to every other clock, timed at 1,882.353 ps
+clk_scan   south  100 MHz (10 ns)                  scan shift only
+========== ====== ================================ =================================================================
 
-axi_aclk is produced inside the block from clk_root and is the clock of the whole AXI4-Lite port and of irq. The control
-bridge must use it as the clock of its side of the interface, and its timing is referred to the axi_aclk pin (850 ps in
-and out). axi_aclk stops while rst_n is low. The bridge must not depend on it during reset, and the first transfer can
-be accepted at the 10th axi_aclk rising edge after rst_n rises.
+clk_root feeds the tree of its own registers and, through the divider gates beside the root, the trees of clk_div2 and
+clk_div4. Since the port budgets count from the registers and not from the pin, the SoC tree should bring clk_root to
+the pin earlier than to its own registers by the block's insertion delay, so that both sides of a port work on the same
+edge. The Liberty views carry the minimum and maximum clock tree path of clk_root and clk_obs for the SoC's clock tree
+tool. These come from the view sessions and are a different measure from the table below, which gives the late latency
+from each clock's source to the register and macro clock pins, with the flow's extraction and one corner a session.
 
-Port budgets
-------------
+=========== ========== ========== =========================
+Clock       SS (eco1)  FF (eco1)  Limit (specification)
+=========== ========== ========== =========================
+clk_root    321.8 ps   187.0 ps   350 ps
+clk_div2    350.7 ps   233.1 ps   420 ps
+clk_div4    338.2 ps   213.9 ps   420 ps
+=========== ========== ========== =========================
 
-============================== ========================================================================
-Ports                          Budget
-============================== ========================================================================
-tx_in_data, tx_in_valid        input delay 400 ps to clk_root
-pt_in_data, pt_in_valid        input delay 500 ps to clk_root
-dac_out_data, dac_out_valid    output delay 470 ps to clk_root
-pt_out_data, pt_out_valid      output delay 500 ps to clk_root
-obs_in_data, obs_in_valid      input delay 750 ps to clk_obs
-AXI4-Lite inputs, outputs      850 ps from the axi_aclk pin, in and out
-scan_in, scan_out              40% of the clk_scan period, in both modes
-============================== ========================================================================
+axi_aclk is made inside the block by the free-running clk_div2 gate and leaves on the south edge. It clocks the whole
+AXI4-Lite port and irq, and the control bridge must clock its side of the port with it. It is timed as a generated clock
+on its output pin and its budgets count from there, so the bridge needs no figure for the block's clock delay to the
+pin. In mode ``shift`` the open gate passes clk_scan to axi_aclk, and the bridge sees 100 MHz pulses there.
 
-Minimum delays are 0 ps. The block was timed with each input driven by BUFx4_ASAP7_75t_R and each output loading 5 fF.
-The SoC side of each port must be no weaker and no heavier. Budgets are counted from the mean clock arrival at the
-block's port registers.
+axi_aclk stops while rst_n is low. It stays low from the second clk_root edge after rst_n falls, and the AXI ready and
+valid outputs and irq are 0 from the fall of rst_n itself. A bridge that resets its side of the port on axi_aclk gets no
+edges while rst_n is low. After the release, axi_aclk restarts within 4 clk_root cycles. A request that the bridge holds
+through the reset sees its ready outputs rise at the 9th axi_aclk rising edge after rst_n rises, and the first transfer
+is accepted at the 10th. The edge-by-edge sequence is in "Clocks and resets", section Reset sequencing.
 
-Power
------
-
-VDD and VSS are brought out as straps on M8 and M9, which the SoC grid must connect along their length. The block meets
-a static drop of 3% of the supply on each rail measured from these pins, with its workload power and 12.1 mW of macro
-power (three taps). Drops add across levels. The SoC grid's drop to the pins comes on top of this figure, and the
-SoC budget must allow for it with both copies drawing current at once. The block has one supply domain and no power
-switching.
+clk_obs comes from the observation receiver and is asynchronous to clk_root and axi_aclk. Inside the block only Gray
+pointers and a toggle cross between clk_obs and clk_div2, each through two flops, so SoC timing should treat clk_obs as
+unrelated to the other clocks. clk_obs is timed at its nominal rate and must not run faster. clk_scan is used only in
+mode ``shift``, and in mode ``func`` the clock multiplexers ignore it.
 
 Resets
 ------
 
-rst_n and obs_rst_n are asynchronous, active low, and synchronized inside the block.
+rst_n and obs_rst_n are active low. Each is asserted asynchronously and released inside the block through two-flop
+synchronizers. The functional flops take the synchronized reset on a clock edge, so each reset must be held with its
+clocks running for at least the length below ("Sardoal-DPD specification", section Minimum lengths).
 
-========== ============================================================ ================================================
-Reset      Minimum low time                                             Notes
-========== ============================================================ ================================================
-rst_n      16 clk_root cycles, with clk_root and clk_obs running        resets the whole block, FIFO both sides included
-obs_rst_n  8 clk_obs cycles, with clk_obs running                       resets the observation FIFO only
-========== ============================================================ ================================================
+====================== ========================================= ========================================================
+Reset                  Minimum length                            First accepted access after the release
+====================== ========================================= ========================================================
+rst_n                  16 clk_root cycles, with clk_root and     tx_in and pt_in at the 3rd clk_root rising edge, obs_in
+                       clk_obs running                           at the 3rd clk_obs rising edge, AXI as given under
+                                                                 Clocks
+obs_rst_n              8 clk_obs cycles, with clk_obs running    obs_in at the 3rd clk_obs rising edge
+CONTROL.engine_reset   4 clk_div4 cycles (16 clk_root cycles)    rows and coefficient reads at the first clk_div4 edge
+                                                                 after the write that clears the bit
+CONTROL.capture_reset  4 clk_div4 cycles (16 clk_root cycles)    COMMAND and windows at the next AXI transaction after
+                                                                 the write that clears the bit
+====================== ========================================= ========================================================
 
-After rst_n, dac_out carries tx_in unchanged (delayed by 13 cycles) until firmware or the coefficient engine has swapped
-in a table. The engine and the capture unit can also be reset alone through the CONTROL register.
+rst_n resets the whole block, the observation FIFO included. The 16 clk_root cycles span the 8 clk_obs cycles that the
+observation side needs only when clk_obs runs at its nominal rate. obs_rst_n resets the observation FIFO alone. The two
+CONTROL bits are set and cleared by firmware. After rst_n, dac_out carries tx_in unchanged, 13 clk_root cycles later,
+until the first table swap. What each port shows during each reset is in "Sardoal-DPD interface", section Resets at the
+ports.
+
+Power and IR drop
+-----------------
+
+The block has one supply domain, VDD and VSS, and no power switching. Inside the block the grid has the kit rails on M1
+and M2, straps on M5, M6 and M7, and top straps on M8 and M9, which are the supply pins of the abstract. The macros take
+their supply at their M4 pins from the M5 straps. The SoC grid joins the top straps.
+
+====== ============ ======= ============== ========= =============================== ===============================
+Layer  Direction    Width   Pair pitch     Pairs     Strap edges (um, eco1)          Length (um)
+====== ============ ======= ============== ========= =============================== ===============================
+M9     vertical     1.6 um  21.6 um        7         VSS at x = 5.36, VDD at x =     y 2.151 to 205.749
+                                                     7.36, then every 21.6
+M8     horizontal   1.6 um  21.6 um        10        VSS at y = 5.36, VDD at y =     x 2.16 to 147.528
+                                                     7.36, then every 21.6
+====== ============ ======= ============== ========= =============================== ===============================
+
+The specification limits the static drop to 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V. Drops
+add from the SoC's supply through its grid to the block's pins and on through the block's grid to the cells. The block's
+own drop is measured from its M8 and M9 pins, and what is left of the 3% is the budget for the SoC grid down to those
+pins. The SoC grid has to meet it with both copies drawing their current at once. All of these figures are estimates,
+because the macros' power rests on their typical-only views.
+
+===================================== ============================================
+Figure                                Value (eco1)
+===================================== ============================================
+Power of one copy, TT, workload run   49.4 mW, 27.2 mW of it in the macros
+Current of one copy at 0.7 V          about 71 mA
+Block drop, VDD                       2.25% (15.7 mV, worst at the u_table_1 macro)
+Block drop, VSS                       2.21%
+Left for the SoC grid, VDD            0.75% (5.3 mV)
+Left for the SoC grid, VSS            0.79% (5.5 mV)
+===================================== ============================================
 
 Scan
 ----
 
-scan_mode, scan_en, scan_in[7:0] and scan_out[7:0] are on the south edge and are timed on clk_scan. With scan_mode = 1 the
-block's clock multiplexers select clk_scan for all registers and the dividers are bypassed. The eight chains are stitched
-by location within each clock domain, so no chain needs a lockup latch, and the clk_obs registers have a chain of their
-own. The reset synchronizers and the FIFO pointer synchronizers are not scanned, and no chain ends on a synchronizer's
-first stage. In functional mode scan_mode and scan_en must be held at 0.
+The block has eight scan chains, and chain k runs from scan_in[k] to scan_out[k]. With scan_mode = 1 both clock
+multiplexers select clk_scan, the test enable of every clock gate opens it, and every scan register shifts on clk_scan.
+The chains are stitched by placement within one clock domain each, so no chain needs a lockup latch. The reset
+synchronizers and the synchronizers of the observation FIFO's pointers and overflow toggle stay plain flops off the
+chains. In scan mode the reset synchronizers pass their inputs straight through.
 
-Two copies
-----------
+===== ========== =============== ========================
+Chain Domain     Length (full1)  scan_out against scan_in
+===== ========== =============== ========================
+0     clk_div2   1,226           true
+1     clk_div4   1,247           inverted
+2     clk_div4   1,247           inverted
+3     clk_div4   1,247           inverted
+4     clk_root   1,024           true
+5     clk_root   1,024           true
+6     clk_root   1,025           inverted
+7     clk_obs    280             true
+===== ========== =============== ========================
 
-Each copy needs its own clk_obs from its own observation receiver and its own AXI4-Lite port. clk_root may be shared by
-both copies. The two copies have no signal between them. The ID register reads the same value in both, and firmware tells
-them apart by their address in the SoC map.
+The chains were stitched in the placement of full1 and are unchanged in eco1, whose ECO only inserts hold buffers. The
+shift simulation on the netlist of eco1 passes on all eight chains. Every scan register takes the inverted output of the
+one before it, because the kit's scan flop has only an inverted output. A bit therefore comes out of a chain after as
+many clk_scan edges as the chain has registers, inverted when that number is odd. The flow writes the order of every
+chain, register by register, to ``scan_chains.txt`` among the flow's results of the routed run. That file is not among
+the hand-off views.
+
+The shift protocol is the one that mode ``shift`` is timed for:
+
+- Hold scan_mode = 1 and scan_en = 1, and keep rst_n and obs_rst_n at 1 (released) for the whole shift.
+- Hold clk_root and clk_obs low, as the shift simulation does. Mode ``shift`` times no clock but clk_scan.
+- Run clk_scan at 100 MHz. Change scan_in while clk_scan is low, and take scan_out before the next rising edge. Both
+  ports have 40% of the period outside the block.
+- Shift as many edges as the longest chain has registers to load or unload every chain.
+
+Only the modes ``func`` and ``shift`` are timed. A capture with scan_mode = 1 and scan_en = 0 has no constraints, and no
+test patterns are part of the hand-off. In mode ``func`` scan_mode and scan_en must be held at 0. scan_out then follows
+the last register of each chain, and the scan ports are timed on clk_root (on clk_obs for chain 7).
+
+Hand-off views
+--------------
+
+``make views`` writes every view into build/views from the database after the hold ECO (``make eco``).
+``make crossings`` writes doc/crossings.rst, the table of the block's clock crossings.
+
+================ ========================= ============= ==================================================================
+View             File                      Corner        What it holds and what it leaves out
+================ ========================= ============= ==================================================================
+GDS              sardoal_dpd.gds           none          routed layout, DRC and LVS clean in eco1. The six SRAM macros are
+                                                         the kit's placeholders without layout and stay empty cells.
+LEF abstract     sardoal_dpd.lef           none          outline, signal pins, the M8 and M9 supply straps as pins, and an
+                                                         obstruction of M1 to M9 over the whole outline
+Liberty          sardoal_dpd_slow.lib,     SS (0.63 V,   port timing model of mode ``func`` from the routed parasitics,
+                 sardoal_dpd_fast.lib      100 °C), FF   one corner a session, since a generated clock's latency mixes
+                                           (0.77 V,      corners when both are loaded. No TT model, no model of mode
+                                           0 °C)         ``shift`` and no power data. The input driver is left out.
+Netlist          sardoal_dpd.v             none          gate-level Verilog after the hold ECO, with the chains stitched,
+                                                         without supply pins or physical-only cells
+SPEF             sardoal_dpd.spef          all           parasitics from the flow's extraction of the routed block. The
+                                                         kit has one set of extraction rules for every corner.
+SDC              func.sdc, shift.sdc       all           constraints of the block alone, one file a mode, for the netlist
+                                                         and SPEF above. Both source the sign-off command's clock-arrival
+                                                         helpers, and mode ``func`` finds the divider gates by their
+                                                         instance names inside the block.
+================ ========================= ============= ==================================================================
+
+Every timing figure through a macro, in the Liberty views and in the block's own sign-off, uses the macros'
+typical-only views with a 10% derate and is an estimate until characterized macro views exist.

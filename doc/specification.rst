@@ -311,9 +311,10 @@ VDD and VSS pins. The macro grids join the macros' M4 supply pins from M5. Stati
 supply on each rail (21 mV at the typical corner's 0.7 V), with the workload's power plus 2.5 mW for each table macro,
 2.0 mW for each capture buffer and 0.6 mW for the R-factor macro (12.1 mW of macro power with three taps).
 
-Drops add across a hierarchy, and the limit has to be shared out between the levels. This block is one flat level and takes
-its 3% from its M8 and M9 pins to the cell rails. The SoC grid that feeds those pins sits on top of this and has to
-be budgeted by chip integration for two copies drawing current at once (doc/integration.rst).
+Drops add across a hierarchy, so the 3% is shared out between the levels. This block is one flat level, and its
+own drop is measured from its M8 and M9 pins to the cell rails. Whatever the block uses of the 3% is no longer
+available to the SoC grid that feeds those pins, which chip integration budgets for two copies drawing current at once
+(integration notes, section Power and IR drop).
 
 Timing targets
 --------------
