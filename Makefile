@@ -10,6 +10,7 @@ include flow/checks.mk
 include flow/sims.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/crossings.mk
 include flow/signoff.mk
 
 .PHONY: all ci unit bench function early

@@ -14,4 +14,6 @@ ASAP7 kit.
    engine
    clocks
    integration
+   crossings
+   views
    design_review
