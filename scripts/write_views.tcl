@@ -19,7 +19,8 @@ if {$view eq "lef"} {
 foreach file [setting VIEW_LIBERTY] {
   read_liberty $file
 }
-set ::clock_tree_built 1
+
+# The delivered constraints of the corner, without the boundary driver
 set ::sardoal_timing_view 1
 read_sdc [setting VIEW_SDC]
 read_spef [setting VIEW_SPEF]
