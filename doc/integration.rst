@@ -233,18 +233,25 @@ GDS              sardoal_dpd.gds           none          routed layout, DRC and 
                                                          the kit's placeholders without layout and stay empty cells.
 LEF abstract     sardoal_dpd.lef           none          outline, signal pins, the M8 and M9 supply straps as pins, and an
                                                          obstruction of M1 to M9 over the whole outline
-Liberty          sardoal_dpd_slow.lib,     SS (0.63 V,   port timing model of mode ``func`` from the routed parasitics,
-                 sardoal_dpd_fast.lib      100 °C), FF   one corner a session, since a generated clock's latency mixes
+Liberty          sardoal_dpd_ss.lib,       SS (0.63 V,   port timing model of mode ``func`` from the routed parasitics,
+                 sardoal_dpd_ff.lib        100 °C), FF   one corner a session, since a generated clock's latency mixes
                                            (0.77 V,      corners when both are loaded. No TT model, no model of mode
-                                           0 °C)         ``shift`` and no power data. The input driver is left out.
+                                           0 °C)         ``shift``, no power data and no AXI4-Lite arcs, since clk_div2
+                                                         and axi_aclk are generated inside the block. The input driver
+                                                         is left out.
 Netlist          sardoal_dpd.v             none          gate-level Verilog after the hold ECO, with the chains stitched,
                                                          without supply pins or physical-only cells
 SPEF             sardoal_dpd.spef          all           parasitics from the flow's extraction of the routed block. The
                                                          kit has one set of extraction rules for every corner.
-SDC              func.sdc, shift.sdc       all           constraints of the block alone, one file a mode, for the netlist
-                                                         and SPEF above. Both source the sign-off command's clock-arrival
-                                                         helpers, and mode ``func`` finds the divider gates by their
-                                                         instance names inside the block.
+SDC              sardoal_dpd_func_ss.sdc,  SS, FF        constraints of the block alone, one file a mode and corner, with
+                 sardoal_dpd_func_ff.sdc,                every figure resolved, for the netlist and SPEF above. The port
+                 sardoal_dpd_shift_ss.sdc,               budgets refer to a port register's clock pin, which differs by
+                 sardoal_dpd_shift_ff.sdc                corner. ``make views-check`` reads them into a fresh timer
+                                                         session and matches sign-off's worst slack within 1 ps.
+                                                         The session must read the kit's sequential Liberty without the
+                                                         clock-gate condition on the ICG clock arc (Sardoal-DPD hand-off views,
+                                                         section Constraints), or mode ``shift`` leaves the divided registers
+                                                         untimed.
 ================ ========================= ============= ==================================================================
 
 Every timing figure through a macro, in the Liberty views and in the block's own sign-off, uses the macros'
