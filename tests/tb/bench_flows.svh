@@ -32,7 +32,7 @@ int rows_value_last;
 // Resets at their minimum lengths ------------------------------------------------------------------------------------
 
 // rst_n from time zero, obs_rst_n for 8 clk_obs cycles, then the first AXI access presented at release
-task automatic bring_up();
+task automatic bring_up(input logic [15:0] first_address = ID);
   #(quarter_ns);
   rst_n = 1'b0;
   root_fall = 0;
@@ -44,27 +44,31 @@ task automatic bring_up();
   obs_reset_edges = 0;
   obs_resetting = 1'b1;
   wait_until(16);
-  first_access_after_rst_n();
+  first_access_after_rst_n(first_address);
   loop_delay_now = 8;
   align_offset_now = 8;
   have_good_capture = 1'b0;
 endtask
 
-// A read presented in the cycle rst_n rises must be taken no earlier than the 9th axi_aclk edge
-task automatic first_access_after_rst_n();
+// A read presented in the cycle rst_n rises must be taken no earlier than the 9th axi_aclk edge. A coefficient read
+// there comes before any refill, so it must get SLVERR.
+task automatic first_access_after_rst_n(input logic [15:0] address = ID);
   logic [31:0] data;
   logic [1:0] response;
   logic [1:0] unused_response;
   loop_delay_now = 8;
   align_offset_now = 8;
   have_good_capture = 1'b0;
-  axi_call(1'b0, 1'b1, 16'h0, 32'h0, 4'h0, ID, 1'b1, unused_response, response, data);
+  axi_call(1'b0, 1'b1, 16'h0, 32'h0, 4'h0, address, 1'b1, unused_response, response, data);
   if (last_accept_release_edge + 1 < AXI_FIRST_EDGE)
     fail($sformatf("AXI read accepted at axi_aclk edge %0d after rst_n release", last_accept_release_edge + 1));
   else
     note($sformatf("first AXI access after rst_n accepted at axi_aclk edge %0d", last_accept_release_edge + 1));
-  if (response !== OKAY || data !== ID_VALUE)
+  if (address == ID && (response !== OKAY || data !== ID_VALUE))
     fail($sformatf("ID after rst_n: %08h, response %0d", data, response));
+  if (address != ID && (response !== SLVERR || data !== 32'h0))
+    fail($sformatf("read of %04h as the first access after rst_n: %08h, response %0d, expected SLVERR and 0", address,
+                   data, response));
 endtask
 
 task automatic root_reset(input longint at, input int length = 16);
@@ -525,6 +529,42 @@ task automatic read_coefficients();
   end
 endtask
 
+// All coefficient words refused with data 0
+task automatic expect_coefficients_refused(input string what);
+  int wrong;
+  wrong = 0;
+  /*verilator unroll_disable*/
+  for (int w = 0; w < 2 * ELEMENTS; w++) begin
+    logic [31:0] data;
+    logic [1:0] response;
+    read_reply(COEF_WINDOW + 16'(4 * w), data, response);
+    if (response !== SLVERR || data !== 32'h0) begin
+      wrong++;
+      if (wrong <= 4)
+        fail($sformatf("%s: COEF_WINDOW word %0d reads %08h with response %0d, expected SLVERR and 0", what, w, data,
+                       response));
+    end
+  end
+endtask
+
+// All coefficient words as last read
+task automatic expect_coefficients_kept(input string what);
+  int wrong;
+  wrong = 0;
+  /*verilator unroll_disable*/
+  for (int w = 0; w < 2 * ELEMENTS; w++) begin
+    logic [31:0] data;
+    logic [1:0] response;
+    read_reply(COEF_WINDOW + 16'(4 * w), data, response);
+    if (response !== OKAY || data !== engine_words[w]) begin
+      wrong++;
+      if (wrong <= 4)
+        fail($sformatf("%s: COEF_WINDOW word %0d reads %08h with response %0d, expected OKAY and %08h", what, w, data,
+                       response, engine_words[w]));
+    end
+  end
+endtask
+
 // Row elements as the float reference forms them, from the read-back buffers
 function automatic void row_terms(input int i, input int offset, output real term_re [ELEMENTS],
                                   output real term_im [ELEMENTS], output real desired_re, output real desired_im);
@@ -734,8 +774,53 @@ function automatic void forget_half(input bit half);
     shadow_state[m][half] = UNKNOWN;
 endfunction
 
+// One coefficient word polled through the refill
+int watched_word;
+logic [31:0] watched_data;
+
+task automatic watch_refill_end(input string what);
+  logic [31:0] data;
+  logic [1:0] response;
+  longint start;
+  int refused;
+  watched_word = random_range(0, 2 * ELEMENTS - 1);
+  start = cycle;
+  refused = 0;
+  forever begin
+    read_reply(COEF_WINDOW + 16'(4 * watched_word), data, response);
+    if (response === OKAY)
+      break;
+    if (response !== SLVERR || data !== 32'h0) begin
+      fail($sformatf("%s: COEF_WINDOW word %0d reads %08h with response %0d during the refill", what, watched_word, data,
+                     response));
+      break;
+    end
+    refused++;
+    if (cycle - start > 100000) begin
+      fail($sformatf("%s: COEF_WINDOW word %0d still refused %0d cycles after the rows", what, watched_word,
+                     cycle - start));
+      break;
+    end
+  end
+  watched_data = data;
+  note($sformatf("%s: COEF_WINDOW word %0d refused %0d times, then answered OKAY %0d cycles after the rows", what,
+                 watched_word, refused, cycle - start));
+  read_reply(COEF_WINDOW + 16'(4 * watched_word), data, response);
+  if (response !== OKAY || data !== watched_data)
+    fail($sformatf("%s: COEF_WINDOW word %0d reads %08h with response %0d right after it read %08h", what,
+                   watched_word, data, response, watched_data));
+endtask
+
+// First OKAY answer against the fitted word
+function automatic void check_watched_word(input string what);
+  if (watched_data !== engine_words[watched_word])
+    fail($sformatf("%s: the first OKAY read of COEF_WINDOW word %0d gave %08h, the fit reads %08h", what, watched_word,
+                   watched_data, engine_words[watched_word]));
+endfunction
+
 // One fit on the last capture: rows, refill and optionally the automatic swap
-task automatic run_fit(input int rows, input bit auto_swap, input string what, input int phase = -1);
+task automatic run_fit(input int rows, input bit auto_swap, input string what, input int phase = -1,
+                       input bit watch_refill = 1'b0);
   logic [31:0] status;
   bit valid;
   bit bank;
@@ -748,6 +833,8 @@ task automatic run_fit(input int rows, input bit auto_swap, input string what, i
   if (auto_swap)
     expect_swap();
   run_rows(rows_expected(rows, align_offset_now), rows * 1200 + 4000, what, phase);
+  if (watch_refill)
+    watch_refill_end(what);
   wait_irq_status(2, 100000, {what, ": fit_done"});
   write_register(IRQ_STATUS, 32'h4);
   read_status(status);
@@ -793,17 +880,17 @@ task automatic probe_windows(input logic [1:0] buffers, input logic [1:0] coeffi
   bit valid;
   bit bank;
   read_reply(REF_WINDOW + 16'(4 * random_range(0, SAMPLES - 1)), data, response);
-  if (response !== buffers)
-    fail($sformatf("%s: REF_WINDOW read response %0d, expected %0d", what, response, buffers));
+  if (response !== buffers || response == SLVERR && data !== 32'h0)
+    fail($sformatf("%s: REF_WINDOW read response %0d with %08h, expected %0d", what, response, data, buffers));
   read_reply(OBS_WINDOW + 16'(4 * random_range(0, SAMPLES - 1)), data, response);
-  if (response !== buffers)
-    fail($sformatf("%s: OBS_WINDOW read response %0d, expected %0d", what, response, buffers));
+  if (response !== buffers || response == SLVERR && data !== 32'h0)
+    fail($sformatf("%s: OBS_WINDOW read response %0d with %08h, expected %0d", what, response, data, buffers));
   read_reply(COEF_WINDOW + 16'(4 * random_range(0, 2 * ELEMENTS - 1)), data, response);
-  if (response !== coefficients)
-    fail($sformatf("%s: COEF_WINDOW read response %0d, expected %0d", what, response, coefficients));
+  if (response !== coefficients || response == SLVERR && data !== 32'h0)
+    fail($sformatf("%s: COEF_WINDOW read response %0d with %08h, expected %0d", what, response, data, coefficients));
   read_reply(TABLE_WINDOW + 16'(4 * random_range(0, 255)), data, response);
-  if (response !== SLVERR)
-    fail($sformatf("%s: TABLE_WINDOW read response %0d, expected SLVERR", what, response));
+  if (response !== SLVERR || data !== 32'h0)
+    fail($sformatf("%s: TABLE_WINDOW read response %0d with %08h, expected SLVERR", what, response, data));
   tap = random_range(0, TAPS - 1);
   bin = random_range(0, BINS - 1);
   read_bank(valid, bank);
@@ -1151,8 +1238,9 @@ task automatic test_regs();
   logic [15:0] unmapped [8];
   bit good;
 
-  bring_up();
+  bring_up(COEF_WINDOW + 16'h24);
   check_reset_values("after rst_n");
+  expect_coefficients_refused("before the first fit");
   tx_mode = TX_SIGNAL;
 
   // Read and write of every RW field
@@ -1225,12 +1313,12 @@ task automatic test_regs();
     fail("capture ended bad");
   read_register(REF_WINDOW, data);
 
-  // Coefficient reads: refused in engine reset, answered when idle
+  // Coefficient reads in and after engine reset, before the first fit
   write_register(CONTROL, ENGINE_RESET);
   read_register(COEF_WINDOW, data, SLVERR);
   expect_register(STATUS, 32'h2, "STATUS in engine reset");
   write_register(CONTROL, 32'h0);
-  read_register(COEF_WINDOW + 16'h6c, data);
+  read_register(COEF_WINDOW + 16'h6c, data, SLVERR);
 
   // IRQ_STATUS is write-1-to-clear and irq follows the enables
   expect_register(IRQ_STATUS, 32'h1, "IRQ_STATUS after a good capture");
@@ -1284,7 +1372,7 @@ task automatic test_regs();
   expect_register(STATUS, 32'h6, "STATUS after an underflow");
   expect_register(IRQ_STATUS, 32'h2, "IRQ_STATUS after an underflow");
   write_register(COMMAND, ROWS_START, SLVERR);
-  probe_windows(OKAY, OKAY, OKAY, "idle");
+  probe_windows(OKAY, SLVERR, OKAY, "idle before the first fit");
 endtask
 
 // DR-06: captures at several clk_obs phases and offsets; review cases (5) and (6)
@@ -1407,6 +1495,20 @@ task automatic test_rows();
   if (rows_phases[0] == 0 || rows_phases[1] == 0 || swap_phases[0] == 0 || swap_phases[1] == 0)
     fail("rows_start or table_swap did not meet both clk_div2 phases");
   probe_windows(OKAY, OKAY, OKAY, "after the fits");
+
+  // rst_n after completed fits, then a fresh fit
+  root_reset(last_div4_edge() + 8);
+  first_access_after_rst_n(COEF_WINDOW + 16'h1c);
+  expect_coefficients_refused("after rst_n that followed completed fits");
+  tx_mode = TX_SIGNAL;
+  checked_capture("capture after rst_n");
+  align_offset_now = found_offset;
+  write_register(ALIGN_OFFSET, found_offset);
+  run_fit(16, 1'b0, "fit after rst_n", -1, 1'b1);
+  read_bank(valid, bank);
+  read_coefficients();
+  check_watched_word("fit after rst_n");
+  check_exact_fit(rows_expected(16, align_offset_now), align_offset_now, 8, !bank, "fit after rst_n");
 endtask
 
 // rst_n alone in mid-traffic, swept over four clk_root cycles of a clk_div4 period (DR-02, DR-03, DR-07, DR-09,
@@ -1446,7 +1548,7 @@ task automatic test_reset_root();
     end
     root_reset(at);
     if (k != 3)
-      first_access_after_rst_n();
+      first_access_after_rst_n(k == 2 ? COEF_WINDOW + 16'h34 : ID);
     else
       wait (!axi_busy);
     check_after_root_reset(k == 3);
@@ -1475,7 +1577,7 @@ task automatic test_reset_root();
   write_register(COMMAND, ROWS_START);
   wait_status(ENGINE_REFILL, 1'b1, 40000, "refill start");
   root_reset(cycle + 2);
-  first_access_after_rst_n();
+  first_access_after_rst_n(COEF_WINDOW);
   wait_cycles(500);
   read_bank(valid, bank);
   if (valid || bank)
@@ -1508,7 +1610,7 @@ task automatic check_after_root_reset(input bit held);
   have_good_capture = 1'b0;
   if (s_irq)
     fail("irq high after rst_n");
-  probe_windows(OKAY, OKAY, OKAY, "after rst_n");
+  probe_windows(OKAY, SLVERR, OKAY, "after rst_n");
 
   // The next capture holds no sample from before the reset, and its rows are counted once
   tx_mode = TX_SIGNAL;
@@ -1545,7 +1647,7 @@ task automatic test_reset_obs();
     if (good || !status[CAPTURE_BAD])
       fail($sformatf("capture cut by obs_rst_n did not end bad (STATUS %03h)", status));
     write_register(COMMAND, ROWS_START, SLVERR);
-    probe_windows(OKAY, OKAY, OKAY, "after obs_rst_n");
+    probe_windows(OKAY, SLVERR, OKAY, "after obs_rst_n");
     checked_capture($sformatf("capture after obs_rst_n %0d", k));
   end
 
@@ -1589,6 +1691,7 @@ task automatic test_reset_engine();
   real first_im [ELEMENTS];
   real second_re [ELEMENTS];
   real second_im [ELEMENTS];
+  logic [31:0] data;
   bit valid;
   bit bank;
   bit same;
@@ -1602,6 +1705,7 @@ task automatic test_reset_engine();
   checked_capture("engine capture");
   align_offset_now = found_offset;
   write_register(ALIGN_OFFSET, found_offset);
+  expect_coefficients_refused("before the first fit");
 
   run_fit(rows, 1'b1, "first fit");
   read_coefficients();
@@ -1627,6 +1731,7 @@ task automatic test_reset_engine();
   control_pulse(ENGINE_RESET, ENGINE_ENABLE);
   expect_register(ROWS_TAKEN, 32'h0, "after engine_reset");
   probe_windows(OKAY, OKAY, OKAY, "first access after engine_reset");
+  expect_coefficients_kept("after engine_reset while idle");
   run_fit(rows, 1'b0, "fit after engine_reset");
   read_coefficients();
   /*verilator unroll_disable*/
@@ -1639,6 +1744,7 @@ task automatic test_reset_engine();
   probe_windows(OKAY, SLVERR, OKAY, "during engine_reset");
   expect_register(STATUS, 32'h2 | (32'(cfg_valid) << TABLES_VALID) | (32'(cfg_bank) << BANK), "STATUS during engine_reset");
   write_register(CONTROL, 32'h0);
+  expect_coefficients_kept("after a long engine_reset while idle");
 
   // Review case (2): set b active, engine refilling the idle half, engine_reset alone
   load_tables(1);
@@ -1664,16 +1770,22 @@ task automatic test_reset_engine();
   end
   if (cfg_bank != bank || next_pending)
     fail("dac_out left the active tables after engine_reset in mid-refill");
-  probe_windows(OKAY, OKAY, OKAY, "after engine_reset in mid-refill");
+  probe_windows(OKAY, SLVERR, OKAY, "after engine_reset in mid-refill");
+  expect_coefficients_refused("after engine_reset in mid-refill");
 
-  // The engine fits and swaps again afterwards
+  // Coefficients refused until the next refill completes
+  control_pulse(ENGINE_RESET, ENGINE_ENABLE | AUTO_SWAP);
+  expect_coefficients_refused("after an idle engine_reset that follows a refill cut short");
   checked_capture("capture after engine_reset");
   align_offset_now = found_offset;
   write_register(ALIGN_OFFSET, found_offset);
-  run_fit(rows, 1'b1, "fit after engine_reset in mid-refill");
+  read_register(COEF_WINDOW + 16'h40, data, SLVERR);
+  run_fit(rows, 1'b1, "fit after engine_reset in mid-refill", -1, 1'b1);
   read_bank(valid, bank);
   read_coefficients();
-  approximate_tables(bank);
+  check_watched_word("fit after engine_reset in mid-refill");
+  check_exact_fit(rows_expected(rows, align_offset_now), align_offset_now, 8, bank,
+                  "fit after engine_reset in mid-refill");
   wait_cycles(500);
 endtask
 
@@ -1705,7 +1817,7 @@ task automatic test_reset_capture();
 
   // Windows during a longer capture reset
   write_register(CONTROL, CAPTURE_RESET);
-  probe_windows(SLVERR, OKAY, OKAY, "during capture_reset");
+  probe_windows(SLVERR, SLVERR, OKAY, "during capture_reset");
   write_register(COMMAND, CAPTURE_START, SLVERR);
   write_register(COMMAND, ROWS_START, SLVERR);
   write_register(CONTROL, 32'h0);
@@ -1762,17 +1874,19 @@ task automatic test_reset_all();
     write_register(COMMAND, ROWS_START);
     wait_cycles(random_range(400, 2000));
     start_capture_and_resets(k);
-    first_access_after_rst_n();
+    first_access_after_rst_n(k == 1 ? COEF_WINDOW + 16'h68 : ID);
     check_after_root_reset(1'b0);
   end
 
   // A fit and a swap still work, counted from a fresh engine
   tx_mode = TX_SIGNAL;
   control_pulse(ENGINE_RESET, 32'h0);
+  expect_coefficients_refused("engine_reset with no fit since rst_n");
   checked_capture("capture for the last fit");
   align_offset_now = found_offset;
   write_register(ALIGN_OFFSET, found_offset);
   run_fit(16, 1'b1, "fit after all resets");
+  read_coefficients();
   read_bank(valid, bank);
   if (!valid)
     fail("no swap after the fit");

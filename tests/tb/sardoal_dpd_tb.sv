@@ -914,6 +914,7 @@ module sardoal_dpd_tb;
     case (test_name)
       "workload": limit_ns = 900000.0;
       "reset_engine": limit_ns = 900000.0;
+      "rows": limit_ns = 900000.0;
       default: limit_ns = 500000.0;
     endcase
     #(limit_ns);
