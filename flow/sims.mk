@@ -46,3 +46,18 @@ xprop-sim-bad:
 	grep -E '^(axi_bvalid|xprop FAIL)' $(SIMS_WORK)/xprop_bad/run.log
 	grep -Eq '^axi_bvalid .* unknown +[1-9][0-9]* .*FAIL$$' $(SIMS_WORK)/xprop_bad/run.log
 	test $$(grep -c ' FAIL$$' $(SIMS_WORK)/xprop_bad/run.log) -eq 1
+
+# Proof that the tap mutant left by the mutant run (bit 0 of the interpolation sum stuck at 0) is
+# equivalent, and its failure on a mutation that changes the gain
+FORMAL_WORK ?= $(SIMS_ROOT)/build/formal
+.PHONY: formal-tap formal-tap-bad
+formal-tap:
+	$(SIMS_ROOT)/tests/formal/run.sh $(FORMAL_WORK)/tap $(SIMS_ROOT)/tests/formal/tap_sum_bit0_stuck0.sed
+
+# Carry bit 0 stuck at 1 changes the gain, so the proof must end with unproven signals and not with an error.
+formal-tap-bad:
+	mkdir -p $(FORMAL_WORK)/tap_bad
+	status=0; $(SIMS_ROOT)/tests/formal/run.sh $(FORMAL_WORK)/tap_bad $(SIMS_ROOT)/tests/cases/formal_tap_carry_bit0_stuck1.sed \
+	  > $(FORMAL_WORK)/tap_bad/run.log 2>&1 || status=$$?; \
+	cat $(FORMAL_WORK)/tap_bad/run.log; test $$status -eq 1
+	grep -Eq '^formal FAIL: [1-9][0-9]* unproven' $(FORMAL_WORK)/tap_bad/run.log
