@@ -382,7 +382,14 @@ IR drop, timing, routing         sign-off
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``2fb9dda`` (rtl/ and rtl/macros/ as of that commit), the RTL of the first routed run
-(runs/full1.rst). The outline is fixed with it: a core of 145.368 by 203.58 um inside a die of 149.688 by 207.9 um. From
-the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit and in the run
-record that follows it.
+The RTL was frozen at commit ``2fb9dda``, the RTL of the first routed run (runs/full1.rst). The outline is fixed with
+it: a core of 145.368 by 203.58 um inside a die of 149.688 by 207.9 um. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit and in the run record that follows it.
+
+One such change has been made, in commit ``c793aae``, which is now the frozen RTL (rtl/ and rtl/macros/ as of that
+commit). Its reason was the rtl check of the routed design in runs/eco1.rst, together with the four-state simulation,
+which Icarus could not compile. Enum ternaries in dpd_regs and dpd_engine_solver became if/else, a whole-array copy in
+dpd_engine_solver became one assignment a word, and the rotator's stage arrays, which were driven partly by assign and
+partly by always_ff, got an output register array of their own. In the same commit a coefficient read before the first
+completed refill, or after a refill cut short by the engine reset, gets SLVERR (interface, section Responses). The run
+that follows it is recorded in runs/clean1.rst.

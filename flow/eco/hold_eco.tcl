@@ -60,6 +60,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+
+# A cell beside a new or moved one can lose the access point of a pin that keeps its old wire, and
+# the router then stops (DRT-1231). The nets of every cell within a margin of a changed cell, in its
+# row and the rows above and below, are routed again as well.
+proc nets_of {inst nets_name} {
+  upvar 1 $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {int(1.0 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set low [expr {[$box xMin] - $margin}]
+  set high [expr {[$box xMax] + $margin}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 >= $low && $x0 <= $high} {
+        nets_of $other touched
+        incr neighbours
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed] new or moved cells, $neighbours cells beside them"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
