@@ -60,17 +60,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-
-# A cell beside a new or moved one can lose the access point of a pin that keeps its old wire, and
-# the router then stops (DRT-1231). The nets of every cell within a margin of a changed cell, in its
-# row and the rows above and below, are routed again as well.
+# The nets of a cell, signal nets only
 proc nets_of {inst nets_name} {
   upvar 1 $nets_name nets
   foreach iterm [$inst getITerms] {
@@ -81,46 +71,57 @@ proc nets_of {inst nets_name} {
   }
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set margin [expr {int(1.0 * $dbu)}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set low [expr {[$box xMin] - $margin}]
-  set high [expr {[$box xMax] + $margin}]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 >= $low && $x0 <= $high} {
-        nets_of $other touched
-        incr neighbours
-      }
+proc destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-puts "ECO: [llength $changed] new or moved cells, $neighbours cells beside them"
 
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A cell beside a new or moved one can lose the access point of a pin whose net keeps its old wire,
+# and the router then stops with DRT-1231 once it reaches that net. Each such cell's nets lose their
+# wires too and the router runs again, up to three more times.
+for {set attempt 1} {1} {incr attempt} {
+  set log [setting ECO_REPORTS]/eco_route_$attempt.log
+  log_begin $log
+  set failed [catch {
+    detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  log_end
+  if {!$failed} {
+    break
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "hold_eco: detailed routing failed: $message"
+  }
+  set again [dict create]
+  foreach {line pin} $pins {
+    set name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "hold_eco: no instance $name for pin $pin"
+    }
+    nets_of $inst again
+  }
+  puts "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point,\
+    [dict size $again] more nets to route again"
+  global_route -start_incremental
+  destroy_wires $again
+  global_route -end_incremental
+}
 
 filler_placement [setting FILL_CELLS]
 global_connect
