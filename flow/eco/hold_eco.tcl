@@ -46,7 +46,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -verbose
 detailed_placement
 
-# Wires of every net on a new or moved cell are removed, so the router takes them again.
+# Nets on new or moved cells
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,68 +60,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets of a cell, signal nets only
-proc nets_of {inst nets_name} {
-  upvar 1 $nets_name nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 
-proc destroy_wires {nets} {
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-destroy_wires $touched
-puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
+puts "ECO: [dict size $touched] nets on new or moved cells"
 
-# A cell beside a new or moved one can lose the access point of a pin whose net keeps its old wire,
-# and the router then stops with DRT-1231 once it reaches that net. Each such cell's nets lose their
-# wires too and the router runs again, up to three more times.
-for {set attempt 1} {1} {incr attempt} {
-  set log [setting ECO_REPORTS]/eco_route_$attempt.log
-  log_begin $log
-  set failed [catch {
-    detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  log_end
-  if {!$failed} {
-    break
+# Routing only the touched nets again stopped twice with DRT-1231 on untouched cells beside them,
+# whose pins had no access point left among the old wires. Every signal wire is therefore removed
+# and the router takes the whole block again along the global routes.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "hold_eco: detailed routing failed: $message"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  set again [dict create]
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last "/" $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "hold_eco: no instance $name for pin $pin"
-    }
-    nets_of $inst again
-  }
-  puts "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without an access point,\
-    [dict size $again] more nets to route again"
-  global_route -start_incremental
-  destroy_wires $again
-  global_route -end_incremental
+  incr signal_nets
 }
+puts "ECO: $signal_nets nets to route again"
+detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement [setting FILL_CELLS]
 global_connect
