@@ -55,14 +55,14 @@ reason = "each 24-bit observation part is rounded to 16 bits by adding 2^7 and d
 # Observation crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_obs_fifo.rd_gray"]
-reason = "Gray read pointer into clk_obs through dpd_sync"
+from = ["u_obs_fifo.rd_gray", "u_obs_fifo.rd_binary[3]"]
+reason = "Gray read pointer into clk_obs through dpd_sync; its top bit equals the binary pointer's, so synthesis keeps one register for both, named rd_binary[3]"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_obs_fifo.wr_gray"]
+from = ["u_obs_fifo.wr_gray", "u_obs_fifo.wr_binary[3]"]
 gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
-reason = "Gray write pointer into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer)"
+reason = "Gray write pointer into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer); its top bit equals the binary pointer's, so synthesis keeps one register for both, named wr_binary[3]"
 
 [[crossing]]
 scheme = "synchroniser"
