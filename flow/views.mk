@@ -92,14 +92,15 @@ views-check-bad: views-liberty
 	@if $(call check_session,func,ss,$(FLOW_ROOT)/tests/cases/views_sourced.sdc,$(VIEWS_REPORT),check_sourced); then \
 	  echo "check_views passed an SDC that sources the helper"; exit 1; fi
 	@$(call check_lines,check_sourced) | grep '^FAIL func SS constraints: the SDC reads another file'
-	@if $(call check_session,func,ss,$(VIEWS_DIR)/sardoal_dpd_func_ss.sdc,$(FLOW_ROOT)/tests/cases/views_report.json,check_report); then \
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/tests/cases/views_bad_report.py $(VIEWS_REPORT) $(VIEWS_WORK)/views_report_bad.json
+	@if $(call check_session,func,ss,$(VIEWS_DIR)/sardoal_dpd_func_ss.sdc,$(VIEWS_WORK)/views_report_bad.json,check_report); then \
 	  echo "check_views passed a report with a wrong and a missing figure"; exit 1; fi
 	@$(call check_lines,check_report) | grep -E '^FAIL func SS (setup: .*difference -5.000 ps|sign-off figure hold_slack_func_SS_ns: missing)'
 	@test `$(call check_lines,check_report) | grep -cE '^FAIL func SS (setup: .*difference -5.000 ps|sign-off figure hold_slack_func_SS_ns: missing)'` -eq 2
 
 # Arcs of the Liberty models against the timer, and doc/views.rst from them and from the figures
 # of views-check. VIEWS_RUN names the run whose database the views come from.
-VIEWS_RUN ?= eco1
+VIEWS_RUN ?= clean1
 arcs_session = mkdir -p $(VIEWS_WORK) && \
   ARCS_CORNER=$(call views_upper,$(1)) ARCS_LIBERTY='$(views_libs_$(1))' ARCS_MODEL=$(VIEWS_DIR)/sardoal_dpd_$(1).lib \
   ARCS_SDC=$(VIEWS_DIR)/sardoal_dpd_func_$(1).sdc ARCS_NETLIST=$(VIEWS_DIR)/sardoal_dpd.v \
