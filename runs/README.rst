@@ -21,7 +21,10 @@ full1      2fb9dda           GDS, full sign-off          +39.9      0           
                                                                       SS)
 eco1       2fb9dda           hold ECO on full1, GDS,     +38.5       0            +9.6        0         0     13,571 cells,
                              full sign-off (OPEN: rtl)                            (func FF)                    2,468 macros
+clean1     c793aae           make signoff from a clean   +35.7      0            +0.6        0         0     13,639 cells,
+                             checkout: GDS, hold ECO,                              (func FF)                    2,468 macros
+                             full sign-off
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst`` and ``eco1.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst`` and ``clean1.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

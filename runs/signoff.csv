@@ -3,16 +3,16 @@ sardoal_dpd,bench_engine_cycles_per_row,224
 sardoal_dpd,bench_forward_latency_cycles,13
 sardoal_dpd,bench_passthrough_latency_cycles,2
 sardoal_dpd,bench_tx_samples_per_cycle,1
-sardoal_dpd,cell_area_um2,13571
+sardoal_dpd,cell_area_um2,13639.1
 sardoal_dpd,core_area_um2,29594
 sardoal_dpd,die_area_um2,31120.1
 sardoal_dpd,excepted_endpoints,164
 sardoal_dpd,exceptions,11
-sardoal_dpd,hold_slack_ns,0.009611
+sardoal_dpd,hold_slack_ns,0.000603
 sardoal_dpd,max_delays_ns,0.941
 sardoal_dpd,period_ns,0.941176
-sardoal_dpd,power_mw,49.355
-sardoal_dpd,setup_slack_ns,0.038528
-sardoal_dpd,synth_cells,107233
-sardoal_dpd,timed_endpoints,34731
-sardoal_dpd,wire_length_um,505236
+sardoal_dpd,power_mw,49.572
+sardoal_dpd,setup_slack_ns,0.03569
+sardoal_dpd,synth_cells,108190
+sardoal_dpd,timed_endpoints,34599
+sardoal_dpd,wire_length_um,513237
