@@ -130,13 +130,14 @@ First review
 Status of the serious findings at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of DR-01 to DR-11 was checked by the run named in its row, on the frozen RTL (commit ``2fb9dda``). Every bench run
+Each of DR-01 to DR-11 was checked by the run named in its row, on the frozen RTL (commit ``c793aae``). Every bench run
 named there passes (``signoff run``, twelve runs, on the RTL and on both netlists). DR-01 and DR-10 rest on setup at
-SS, which the routed design after the hold ECO meets with +38.5 ps (runs/eco1.rst), and DR-08 on the scan shift
+SS, which the routed design after the hold ECO meets with +35.7 ps (runs/clean1.rst), and DR-08 on the scan shift
 simulation through all eight chains, which passes on the routed netlist, and on sign-off in mode ``shift``, which
-passes. DR-11 rests on the floorplan check and on global routing without overflow (runs/full1.rst). One figure is a miss
-against its budget: DR-10 planned 200 clk_div4 cycles a row and the engine takes 224, inside the limit of 240
-(``engine_cycles_per_row`` in the workload run).
+passes. DR-11 rests on the floorplan check and on global routing without overflow (runs/clean1.rst). One figure is a
+miss against its budget: DR-10 planned 200 clk_div4 cycles a row and the engine takes 224, inside the limit of 240
+(``engine_cycles_per_row`` in the workload run). DR-18 stands as written: the synthesis of clean1 gives 99,058 cells
+without buffers and 108,444 placed, about twice the plan's estimate of 48,000 and inside the size check's ceiling.
 
 Second review
 -------------

@@ -6,10 +6,11 @@ tall, with the core 2.16 um inside each edge, and the outline is fixed at RTL fr
 each transmit chain. Each copy has its own full set of ports, and the two copies have no signal between them. The ID
 register reads the same value in both, so firmware tells them apart by their place in the SoC address map.
 
-The measured figures below come from the run eco1, the hold ECO on the routed block and the full sign-off run on its
-database, and each table that holds a figure names the run that made it. A later run replaces them table by table. The
-block is not signed off yet. The sign-off run of eco1 ends ``SIGNOFF OPEN``, with only the rtl check open. Every figure
-that passes through an SRAM macro rests on the kit's typical-only macro views and is an estimate.
+The measured figures below come from the run clean1 (one ``make signoff`` from a clean checkout, the hold ECO on its
+routed block and the full sign-off run on the ECO's database), and each table that holds a figure names the run that
+made it. Pin positions and strap edges were read from the abstract of the earlier run eco1, on the same outline and pin
+script. The README gives the sign-off verdict of clean1. Every figure that passes through an SRAM macro rests on the
+kit's typical-only macro views and is an estimate.
 
 Placement and orientation
 -------------------------
@@ -97,11 +98,12 @@ tool. These come from the view sessions and are a different measure from the tab
 from each clock's source to the register and macro clock pins, with the flow's extraction and one corner a session.
 
 =========== ========== ========== =========================
-Clock       SS (eco1)  FF (eco1)  Limit (specification)
+Clock       SS         FF         Limit (specification)
 =========== ========== ========== =========================
-clk_root    321.8 ps   187.0 ps   350 ps
-clk_div2    350.7 ps   233.1 ps   420 ps
-clk_div4    338.2 ps   213.9 ps   420 ps
+clk_root    315.0 ps   191.0 ps   350 ps
+clk_div2    330.3 ps   207.7 ps   420 ps
+clk_div4    333.2 ps   210.8 ps   420 ps
+clk_obs     128.9 ps   76.5 ps    none
 =========== ========== ========== =========================
 
 axi_aclk is made inside the block by the free-running clk_div2 gate and leaves on the south edge. It clocks the whole
@@ -169,14 +171,14 @@ pins. The SoC grid has to meet it with both copies drawing their current at once
 because the macros' power rests on their typical-only views.
 
 ===================================== ============================================
-Figure                                Value (eco1)
+Figure                                Value (clean1)
 ===================================== ============================================
-Power of one copy, TT, workload run   49.4 mW, 27.2 mW of it in the macros
+Power of one copy, TT, workload run   49.6 mW, 27.2 mW of it in the macros
 Current of one copy at 0.7 V          about 71 mA
-Block drop, VDD                       2.25% (15.7 mV, worst at the u_table_1 macro)
-Block drop, VSS                       2.21%
-Left for the SoC grid, VDD            0.75% (5.3 mV)
-Left for the SoC grid, VSS            0.79% (5.5 mV)
+Block drop, VDD                       2.24% (15.7 mV, worst at the u_table_1 macro)
+Block drop, VSS                       2.20% (15.4 mV)
+Left for the SoC grid, VDD            0.76% (5.3 mV)
+Left for the SoC grid, VSS            0.80% (5.6 mV)
 ===================================== ============================================
 
 Scan
@@ -189,20 +191,20 @@ synchronizers and the synchronizers of the observation FIFO's pointers and overf
 chains. In scan mode the reset synchronizers pass their inputs straight through.
 
 ===== ========== =============== ========================
-Chain Domain     Length (full1)  scan_out against scan_in
+Chain Domain     Length (clean1) scan_out against scan_in
 ===== ========== =============== ========================
-0     clk_div2   1,226           true
-1     clk_div4   1,247           inverted
-2     clk_div4   1,247           inverted
-3     clk_div4   1,247           inverted
+0     clk_div2   1,219           inverted
+1     clk_div4   1,238           true
+2     clk_div4   1,238           true
+3     clk_div4   1,239           inverted
 4     clk_root   1,024           true
 5     clk_root   1,024           true
 6     clk_root   1,025           inverted
 7     clk_obs    280             true
 ===== ========== =============== ========================
 
-The chains were stitched in the placement of full1 and are unchanged in eco1, whose ECO only inserts hold buffers. The
-shift simulation on the netlist of eco1 passes on all eight chains. Every scan register takes the inverted output of the
+The chains were stitched in the placement of clean1 and are unchanged by its ECO, which only inserts hold buffers. The
+shift simulation on the netlist after the ECO passes on all eight chains. Every scan register takes the inverted output of the
 one before it, because the kit's scan flop has only an inverted output. A bit therefore comes out of a chain after as
 many clk_scan edges as the chain has registers, inverted when that number is odd. The flow writes the order of every
 chain, register by register, to ``scan_chains.txt`` among the flow's results of the routed run. That file is not among
@@ -229,7 +231,7 @@ Hand-off views
 ================ ========================= ============= ==================================================================
 View             File                      Corner        What it holds and what it leaves out
 ================ ========================= ============= ==================================================================
-GDS              sardoal_dpd.gds           none          routed layout, DRC and LVS clean in eco1. The six SRAM macros are
+GDS              sardoal_dpd.gds           none          routed layout, DRC and LVS clean in clean1. The six SRAM macros are
                                                          the kit's placeholders without layout and stay empty cells.
 LEF abstract     sardoal_dpd.lef           none          outline, signal pins, the M8 and M9 supply straps as pins, and an
                                                          obstruction of M1 to M9 over the whole outline

@@ -6,11 +6,12 @@ coefficients by QR-RLS on an on-block clk_div4 engine and refills its gain table
 soft-bit bus through two register stages. The SoC places two copies of the block. The design is one flat level,
 `sardoal_dpd`, with six SRAM macros (three gain tables, two capture buffers and the R-factor memory) and `TAPS = 3`.
 
-![Routed design, cells by unit](runs/layout_full1.png)
+![Routed design after the hold ECO, cells by unit](runs/layout_clean1.png)
 
-The figures below come from commit `29ebf47` (RTL frozen at `2fb9dda`) and the runs named in each row (runs/). The
-design is **not signed off**: the full sign-off run on the routed design after the hold ECO (runs/eco1.rst) ends
-`SIGNOFF OPEN`, with 27 checks passed and the `rtl` check open.
+The figures below come from the run clean1 (runs/clean1.rst): one `make signoff` from a clean checkout into an empty
+build/, started at commit `360ddf0` (RTL frozen at `c793aae`). Before its sign-off stage read the configuration, the
+checkout was brought to `9e566ab`, which changes only `signoff/sardoal_dpd.toml` (two crossing names, below). Its
+verdict is `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels and faults are not applicable, and record was written rather than compared), and our own checks pass (8 of 8, each with its bad input).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,59 +19,95 @@ design is **not signed off**: the full sign-off run on the routed design after t
 | Pass-through latency | exactly 2 | 2 | bench `workload` |
 | Actuator throughput | 1 sample a cycle | 1.0 | bench `workload` |
 | Engine rate | at most 240 clk_div4 cycles a row | 224 | bench `workload` |
-| Coverage | 90% of lines and branches | 98.4% lines, 97.1% branches | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | signoff `mutants` |
-| Setup slack, func | at least 0 at SS, TT, FF | +38.5, +199.0, +256.1 ps | signoff `slack`, eco1 |
-| Hold slack, func | at least 0 at SS, TT, FF | +34.3, +17.6, +9.6 ps | signoff `slack`, eco1 |
-| Setup and hold slack, shift | at least 0 at SS, TT, FF | setup +5,192 ps or more; hold +34.2, +21.0, +13.4 ps | signoff `slack`, eco1 |
-| Skew within each domain | at most 80 ps | SS 33.4 / 69.3 / 61.5 / 4.6 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 62.7 | own `clock-check`, eco1 |
-| Skew at crossing registers | at most 80 ps | SS 49.9 (clk_div2), 37.8 (clk_div4); FF 59.0, 38.4 | own `clock-check`, eco1 |
-| Insertion delay | 350 ps clk_root, 420 ps divided | SS 321.8 / 350.7 / 338.2 ps; FF 187.0 / 233.1 / 213.9 | own `clock-check`, eco1 |
-| Hold buffers | under 8% of cell area | 2.52% (4,689 buffers) | own `layout-check`, eco1 |
-| SLVT share | at most 28% of cells | 2.42% | own `layout-check`, eco1 |
-| IR drop (estimate, typical macro views) | at most 3% | 2.25% VDD, 2.21% VSS | signoff `ir`, eco1 |
-| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow (full1), signoff `routing`, `drc`, `lvs`, eco1 |
-| Utilization at start | 52% | 52.0% at start, 54.6% routed (sign-off's measure) | flow, signoff |
-| Outline | 1.4 tall by 1 wide | core 145.368 by 203.58 um (1.40), die 149.688 by 207.9 um (31,120 um2) | signoff, eco1 |
-| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 108,320 routed; 99,452 synthesized without buffers | signoff `size` |
-| Power (estimate) | none | 49.4 mW at TT, 27.2 mW of it in the macros | signoff `power`, eco1 |
+| Coverage | 90% of lines and branches | 97.8% lines, 97.0% branches | signoff `coverage`, clean1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20); the survivor is proved equivalent (`make formal-tap`) | signoff `mutants`, clean1 |
+| Setup slack, func | at least 0 at SS, TT, FF | +35.7, +233.1, +281.3 ps | signoff `slack`, clean1 |
+| Hold slack, func | at least 0 at SS, TT, FF | +31.3, +11.2, +0.6 ps | signoff `slack`, clean1 |
+| Setup and hold slack, shift | at least 0 at SS, TT, FF | setup +5,164 or more ps; hold +36.9, +18.2, +6.4 ps | signoff `slack`, clean1 |
+| Skew within each domain | at most 80 ps | SS 32.9 / 35.9 / 60.4 / 4.0 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 48.1 | own `clock-check`, clean1 |
+| Skew at crossing registers | at most 80 ps | SS 41.5 (clk_div2, 305 pairs), 43.0 (clk_div4, 654 pairs); FF 41.0, 44.1 | own `clock-check`, clean1 |
+| Insertion delay | 350 ps clk_root, 420 ps divided | SS 315.0 / 330.3 / 333.2 ps; FF 191.0 / 207.7 / 210.8 | own `clock-check`, clean1 |
+| Hold buffers | under 8% of cell area | 2.77% (5,184 buffers, 377.9 um2) | own `layout-check`, clean1 |
+| SLVT share | at most 28% of cells | 2.31% (2,507 of 108,444) | own `layout-check`, clean1 |
+| IR drop (estimate, typical macro views) | at most 3% | 2.24% VDD (15.7 mV), 2.20% VSS | signoff `ir`, clean1 |
+| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow, signoff `routing`, `drc`, `lvs`, clean1 |
+| Utilization at start | 52% | 52.4% of the frozen core at start, 54.9% routed (sign-off's measure) | floorplan check, signoff, clean1 |
+| Outline | 1.4 tall by 1 wide, die 31,119 to 31,121 um2 | core 145.368 by 203.58 um (1.40), die 149.688 by 207.9 um (31,120.1 um2) | signoff `goals`, clean1 |
+| Placed cells (estimate about 48,000) | size check: 1.5 times 96,000 synthesized | 108,444 routed; 99,058 synthesized without buffers | signoff `size`, clean1 |
+| Power (estimate) | none | 49.6 mW at TT, 27.2 mW of it in the macros | signoff `power`, clean1 |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, frozen at `2fb9dda` (doc/specification.rst, section RTL freeze); the
-self-checking testbench (twelve runs); and in the sign-off run on the ECO's database, every check but rtl: bench,
-coverage, mutants, gate simulation, size, structure, equiv, crossings, placement, macros, grid, routing, power, IR drop,
-DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF, clocks, electrical, the constraints checks and goals.
-Our own checks pass on the same database: insertion, skew, hold-buffer and SLVT targets, the scan shift simulation through
-all eight chains and the four-state reset simulation, and each fails on its bad input.
+Closed in clean1: the RTL of every unit at full size, frozen at `c793aae` (doc/specification.rst, section RTL freeze);
+the self-checking testbench (twelve runs), now with the coefficient window before a fit; and every check of the sign-off
+run in both modes at SS, TT and FF, the rtl check included (8,263 of 8,420 registers proved, 157 on 64 random runs of
+20,000 cycles without a difference). Our own checks pass on the same database: insertion, skew, hold-buffer and SLVT
+targets, the scan shift simulation through all eight chains, the four-state reset simulation of the RTL in Icarus and the
+proof of the surviving mutant, and each fails on its bad input. The hand-off steps ran in the same `make signoff`:
+the views, their fresh-session check (worst setup and hold slack equal to sign-off's within 1 ps in both modes at SS and
+FF, a difference of 0.000 ps in each), the Liberty arc table and the crossing table, each with its bad input. One
+step failed there, views-check-bad, because its expected figure had been written for eco1's database (the check
+itself refused both bad inputs); the fixed target and views-doc then ran on the same build at `6641fca` and pass
+(runs/clean1.rst).
 
 Open, each listed in `signoff/pending` or in `runs/`:
-- the `rtl` check: 809 registers and 13 macro inputs differ from the RTL behind points without a partner, since
-  synthesis merged or renamed registers; equiv against synthesis and the gate simulations pass (runs/eco1.rst)
-- `make signoff` has not been run from a clean checkout; its stages ran one by one in this checkout (runs/full1.rst,
-  runs/eco1.rst)
-- the cell count is about twice the plan's 48,000-cell estimate (`doc/design_review.rst`, DR-18), and the engine takes
+- `make signoff` started at `360ddf0` and read the sign-off configuration of `9e566ab`, pulled into the checkout before
+  its sign-off stage, because the same run on the same database elsewhere had shown two merged pointer bits without a
+  crossing entry (runs/clean1.rst); no other file changed
+- hold at FF in mode `func` is +0.6 ps; sign-off allows it, and a top level that times the block flat should expect
+  a few picoseconds less
+- the worst setup path (+35.7 ps at SS) is the enable of the clk_div4 engine clock gate at the root, about 480 ps of
+  logic behind `fit_due` plus the wire down from the engine
+- the cell count is about twice the plan's 48,000-cell estimate (doc/design_review.rst, DR-18), and the engine takes
   224 cycles a row against the plan's budget of 200 (inside the limit of 240)
-- the four-state simulation runs on the RTL as Yosys elaborates it, since Icarus does not compile three of the RTL files
-  (enum casts and an array driven partly by `assign`)
-- the routed runs used eight threads; CI places with six, so its placement is not the routed one
+- the scan capture mode (scan_mode 1, scan_en 0) is timed by neither mode, and no TT views are delivered
+- the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time
+
+## Hand-off
+
+`make views` writes the views of the database that sign-off judged (the routed block after the hold ECO) into
+build/views. The integration notes (doc/integration.rst) say how to use them.
+
+| View | File | Make target |
+|---|---|---|
+| Routed layout | `sardoal_dpd.gds` | `make views` |
+| Abstract | `sardoal_dpd.lef` | `make views` |
+| Port timing models, SS and FF (one corner a session) | `sardoal_dpd_ss.lib`, `sardoal_dpd_ff.lib` | `make views` |
+| Gate netlist | `sardoal_dpd.v` | `make views` |
+| Parasitics | `sardoal_dpd.spef` | `make views` |
+| Stand-alone constraints of `func` and `shift` at SS and FF | `sardoal_dpd_{func,shift}_{ss,ff}.sdc` | `make views`, checked by `make views-check` |
+| Liberty arcs against the block's own timing | doc/views.rst | `make views-doc` |
+| Crossing table, SS and FF | doc/crossings.rst | `make crossings` |
+
+## Release
+
+Release 1.0 is the commit that brings this section (tag `v1.0`). Its design, flow, test and sign-off files equal those
+of `6641fca`; they differ from `9e566ab`, where clean1's sign-off stage ran, only in the views-check bad input and the
+run name of the views document. The figures above come from clean1, the `make signoff` from a clean checkout described
+in runs/clean1.rst. On the same build, `signoff run signoff/sardoal_dpd.toml --release` ends
+`SIGNOFF PASS sardoal_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record
+compared against runs/signoff.csv.
+
+The design is signed off by that verdict and by our own checks. The items under "Open" above are what a reader should
+know about how it was reached and where its margins are thin.
 
 ## Build
 
 The project needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`, which is the project's sign-off:
-only its `SIGNOFF PASS` counts as signed off. `build/` is where all output goes; it may be a link to a cache folder.
+only its `SIGNOFF PASS` counts as signed off. The flow runs at eight threads, fixed in flow/flow.mk, so CI and `make signoff`
+place the same database. `build/` is where all output goes; it may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the unit benches, the four-state simulation and its failure on a bad input, synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
-| `make signoff FLOW_CORES=8` | from a clean checkout: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database and our own checks |
+| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make signoff` | from a clean checkout: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
 | `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
 | `make eco` | the hold ECO on the routed database, as flow variant `eco` |
-| `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim` | the own checks; each has a `-bad` target that must see it fail on a bad input |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty for the slow and the fast corner (one session each), netlist, SPEF and the SDC of both modes |
+| `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
+| `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 
 
 ## Layout of the repository
