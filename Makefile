@@ -10,10 +10,11 @@ include flow/checks.mk
 include flow/sims.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/swap_irq.mk
 include flow/crossings.mk
 include flow/signoff.mk
 
-.PHONY: all ci unit bench function early
+.PHONY: all ci unit bench swap-bench function early
 
 all: place
 
@@ -28,6 +29,10 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# Bench of release 1.1 on the patched copy
+swap-bench: swap-src
+	signoff run $(SWAP_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/swap_bench
+
 # Bench, coverage and mutants as CI runs them
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -41,7 +46,7 @@ early: place
 # summary line counts them.
 # The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
 CI_FLOW_STEPS = place place-check place-check-bad early scan-sim-place scan-sim-place-bad
-CI_RTL_STEPS = function unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
+CI_RTL_STEPS = function swap-bench unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
 CI_LOG = $(BUILD)/ci
 # The function lane shares the machine with the eight placement threads.
 CI_SIGNOFF_CORES = 6

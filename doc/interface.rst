@@ -205,10 +205,35 @@ Bit   Field            Set when
 0     capture_done     a capture ends good
 1     capture_bad      a capture ends bad
 2     fit_done         a fit's refill has completed
+3     swap_done        a table swap has taken effect at the actuator (release 1.1; in release 1.0 the bit reads 0
+                       and ignores writes)
 ===== ================ ======================================================================================
 
 Writing 1 to an IRQ_STATUS bit clears it. An event in the same cycle as the write that clears its bit leaves the bit set.
 irq is the OR of IRQ_STATUS & IRQ_ENABLE and is registered on axi_aclk.
+
+swap_done is set when a swap request is acknowledged: STATUS.swap_pending falls and STATUS.bank has changed. Both
+happen at the one clk_root edge where the actuator takes swap_ack (section Swap handshake). The register block keeps
+the bank bit of the clk_div2 edge before and sets the bit at the first clk_div2 edge that sees STATUS.bank differ from
+it, one or two clk_root cycles after the flip. Every acknowledged swap sets it, whether COMMAND.table_swap or
+CONTROL.auto_swap requested it. Two swaps are at least four clk_root cycles apart, so each one is seen.
+
+Resets and swap_done:
+
+* rst_n clears IRQ_STATUS.swap_done and IRQ_ENABLE.swap_done, like the other bits, at the first axi_aclk edge after the
+  restart (clocks and resets document, section Reset sequencing). A swap that rst_n cuts short, requested but not yet acknowledged
+  when rst_n falls, is lost: swap_rst_n clears swap_request, swap_ack and bank, and no bit is set. The return of bank to
+  0 under rst_n leaves no bit set either: bank returns to 0 at the first clk_root edge after rst_n falls, together with
+  the clk_div2 reset, and every clk_div2 edge after that edge finds the clk_div2 reset asserted, up to its release.
+  A swap acknowledged just before rst_n falls may still set the bit at that last edge, but the bit is cleared at the
+  restart and irq is masked from the fall of rst_n, so it is never seen.
+* CONTROL.engine_reset clears neither bit. A swap that was requested before it, by software or by a refill that ended,
+  is completed by dpd_engine_port, which is outside the engine reset, and sets swap_done. A refill that the engine reset
+  cuts short requests no swap, so auto_swap then sets nothing, and the tables and bank do not change.
+* A swap acknowledged at the clk_div2 edge where CONTROL.engine_reset is cleared, or at any edge while it is set, sets
+  the bit as at any other edge. Under rst_n no swap can be acknowledged at the release of the clk_div2 reset, since
+  swap_rst_n releases at the same clk_root edge and both swap toggles are 0: the first swap needs a request accepted
+  after the release. An event at a clk_div2 edge where the clk_div2 reset is still asserted is lost, as for every bit.
 
 Windows
 ~~~~~~~

@@ -393,3 +393,11 @@ dpd_engine_solver became one assignment a word, and the rotator's stage arrays, 
 partly by always_ff, got an output register array of their own. In the same commit a coefficient read before the first
 completed refill, or after a refill cut short by the engine reset, gets SLVERR (interface, section Responses). The run
 that follows it is recorded in runs/clean1.rst.
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3, swap_done (interface, section IRQ_STATUS and IRQ_ENABLE). It is a
+functional ECO on the routed database of release 1.0, and the frozen RTL, bench and flow stay as they are, so release
+1.0 still rebuilds to its own figures. The change to rtl/dpd_regs.sv and the bench tests for it are patches in
+eco/swap_irq/, which the build applies to a copy. Their reason is the bench test swap_irq, which fails on the frozen
+RTL. The layout change is the gate-level difference in eco/swap_irq/patch.sv, placed and routed on release 1.0's
+database by the ECO stage (flow/swap_irq.mk), and proved equal to the synthesis of the patched RTL by sign-off's
+equivalence check. The three new registers join scan chain 0, which grows from 1,219 to 1,222 flops.

@@ -10,6 +10,7 @@ CROSS_DOC ?= $(FLOW_ROOT)/doc/crossings.rst
 CROSS_WORK ?= $(BUILD)/crossings
 CROSS_BAD_WORK ?= $(CROSS_WORK)/bad
 CROSS_THREADS ?= 2
+CROSS_TARGET ?= crossings
 
 CROSS_LIBERTY_SS = $(CHECK_LIBS_slow)
 CROSS_LIBERTY_FF = $(CHECK_LIBS_fast)
@@ -30,7 +31,7 @@ cross_lines = grep -E '^(PASS|FAIL|INFO|crossing_table)' $(1)/crossings_$(2).log
 
 cross_document = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/crossing_table.py \
   --result SS=$(1)/crossings_SS.tsv --result FF=$(1)/crossings_FF.tsv \
-  --shift-sdc $(CROSS_SHIFT_SDC) --root $(FLOW_ROOT) --out $(2)
+  --shift-sdc $(CROSS_SHIFT_SDC) --root $(FLOW_ROOT) --target $(CROSS_TARGET) --out $(2)
 
 .PHONY: crossings crossings-bad
 

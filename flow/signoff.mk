@@ -28,28 +28,48 @@ signoff-handoff:
 	echo "hand-off: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# From a clean checkout: the flow to GDS, sign-off's timing of the flow's result (its extraction and
-# timing scripts feed the hold ECO), the ECO, the full sign-off in both modes on the ECO's database,
-# our own checks and the hand-off views. The sign-off verdict, the own checks and the hand-off steps
-# all decide the result.
-# The timing run of the flow's result fails where the ECO has work to do, so its verdict is not
-# taken; the ECO stops if the extraction or the timing script it reads is missing.
+# From a clean checkout: release 1.0 and then release 1.1.
+# Release 1.0: the flow to GDS, sign-off's timing of the flow's result (its extraction and timing
+# scripts feed the hold ECO), the hold ECO, the full sign-off in both modes on the ECO's database,
+# our own checks and the hand-off views.
+# Release 1.1: the synthesis of the patched RTL (beside the flow), the functional ECO on release
+# 1.0's database with that sign-off's extraction, its own sign-off, our own checks on its database
+# and its hand-off views. Release 1.0's own checks and hand-off run beside the ECO, and the ECO's
+# own checks beside its hand-off; each writes a log of its own, printed when it ends.
+# Every sign-off verdict, own check and hand-off step decides the result. The timing run of the
+# flow's result fails where the hold ECO has work to do, so its verdict is not taken; the ECOs stop
+# if the extraction or the timing script that they read is missing.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_RECORD ?=
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
 signoff_stamp = echo "=== `date -u +%H:%M:%S` $(1)"
+# (target, log): a make target in the background, its exit status in LOG.status
+signoff_side = ( $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(2).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(2).status ) &
+signoff_show = cat $(SIGNOFF_LOGS)/$(1).log; echo "=== $(1) exit `cat $(SIGNOFF_LOGS)/$(1).status`"
 signoff:
-	@$(call signoff_stamp,flow)
-	$(MAKE) --no-print-directory gds
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_stamp,flow and the synthesis of release 1.1)
+	@$(call signoff_side,swap-synth,swap_synth) \
+	$(MAKE) --no-print-directory gds; flow=$$?; wait; $(call signoff_show,swap_synth); \
+	test $$flow -eq 0 -a `cat $(SIGNOFF_LOGS)/swap_synth.status` -eq 0
 	@$(call signoff_stamp,timing of the flow's result)
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics,slack --out $(BUILD)/signoff/full
 	@$(call signoff_stamp,hold ECO)
 	$(MAKE) --no-print-directory eco
-	@$(call signoff_stamp,sign-off)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco; status=$$?; \
-	$(call signoff_stamp,own checks); \
-	$(MAKE) --no-print-directory signoff-own; own=$$?; \
-	$(call signoff_stamp,hand-off); \
-	$(MAKE) --no-print-directory signoff-handoff; handoff=$$?; \
-	$(call signoff_stamp,end); \
-	echo "sign-off exit $$status, own checks exit $$own, hand-off exit $$handoff"; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
+	@$(call signoff_stamp,sign-off of release 1.0)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco; echo $$? > $(SIGNOFF_LOGS)/release_1_0.status
+	@$(call signoff_stamp,own checks and hand-off of release 1.0 beside the ECO of release 1.1)
+	@$(call signoff_side,signoff-own,own_1_0) $(call signoff_side,signoff-handoff,handoff_1_0) \
+	$(MAKE) --no-print-directory swap-eco > $(SIGNOFF_LOGS)/swap_eco.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/swap_eco.status; \
+	wait; $(call signoff_show,own_1_0); $(call signoff_show,handoff_1_0); $(call signoff_show,swap_eco)
+	@$(call signoff_stamp,sign-off of release 1.1)
+	-test `cat $(SIGNOFF_LOGS)/swap_eco.status` -eq 0 && \
+	  signoff run $(SWAP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/swap_irq; \
+	  echo $$? > $(SIGNOFF_LOGS)/release_1_1.status
+	@$(call signoff_stamp,own checks and hand-off of release 1.1)
+	@$(call signoff_side,swap-own,own_1_1) $(call signoff_side,swap-handoff,handoff_1_1) \
+	wait; $(call signoff_show,own_1_1); $(call signoff_show,handoff_1_1)
+	@$(call signoff_stamp,end)
+	@cd $(SIGNOFF_LOGS) && for step in release_1_0 own_1_0 handoff_1_0 swap_eco release_1_1 own_1_1 handoff_1_1; do \
+	  echo "$$step exit `cat $$step.status`"; done; \
+	test `cat release_1_0.status own_1_0.status handoff_1_0.status swap_eco.status release_1_1.status own_1_1.status handoff_1_1.status | tr -d '0\n' | wc -c` -eq 0

@@ -6,6 +6,8 @@ VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/eco
 VIEWS_THREADS ?= 2
+# Scan chain order, register by register, as the flow stitched it (the hold ECO keeps it)
+VIEWS_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # Corners of the views: the kit's SS and FF Liberty with the macros' typical views
 VIEWS_CORNERS = ss ff
@@ -59,6 +61,7 @@ views: views-liberty
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/sardoal_dpd.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/sardoal_dpd.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/sardoal_dpd.spef
+	cp $(VIEWS_CHAINS) $(VIEWS_DIR)/sardoal_dpd_scan_chains.txt
 	ls -l $(VIEWS_DIR)
 
 # Stand-alone check: each delivered SDC in a fresh sta session with the delivered netlist and SPEF
@@ -100,7 +103,8 @@ views-check-bad: views-liberty
 
 # Arcs of the Liberty models against the timer, and doc/views.rst from them and from the figures
 # of views-check. VIEWS_RUN names the run whose database the views come from.
-VIEWS_RUN ?= clean1
+VIEWS_RUN ?= clean2
+VIEWS_DOC ?= $(FLOW_ROOT)/doc/views.rst
 arcs_session = mkdir -p $(VIEWS_WORK) && \
   ARCS_CORNER=$(call views_upper,$(1)) ARCS_LIBERTY='$(views_libs_$(1))' ARCS_MODEL=$(VIEWS_DIR)/sardoal_dpd_$(1).lib \
   ARCS_SDC=$(VIEWS_DIR)/sardoal_dpd_func_$(1).sdc ARCS_NETLIST=$(VIEWS_DIR)/sardoal_dpd.v \
@@ -113,7 +117,7 @@ views-doc: views-liberty
 	$(foreach corner,$(VIEWS_CORNERS),$(call arcs_session,$(corner)) || status=1; \
 	  grep -E '^(INFO|FAIL|Error)' $(VIEWS_WORK)/arcs_$(corner).log;) \
 	test $$status -eq 0
-	ARCS_DOC=$(FLOW_ROOT)/doc/views.rst ARCS_RUN=$(VIEWS_RUN) ARCS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	ARCS_DOC=$(VIEWS_DOC) ARCS_RUN=$(VIEWS_RUN) ARCS_TOLERANCE=$(VIEWS_TOLERANCE) \
 	  ARCS_TABLES='$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arcs_$(corner).tsv)' \
 	  ARCS_CHECKS='$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/check_$(mode)_$(corner).tsv))' \
 	  tclsh $(FLOW_ROOT)/scripts/compare_arcs.tcl
