@@ -93,7 +93,7 @@ swap-eco-route:
 	$(SWAP_ECO_ENV) ECO_PHASE=shift ECO_DATABASE=$(SWAP_RESULTS)/6_0_patch.odb ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc \
 	  ECO_OUT=$(SWAP_RESULTS)/6_1_fill.odb $(SWAP_OPENROAD) > $(SWAP_LOGS)/6_0_route.log 2>&1
 	grep '^ECO' $(SWAP_LOGS)/6_0_route.log
-	cp $(ECO_RESULTS)/6_final.sdc $(SWAP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SWAP_RESULTS)/6_1_fill.sdc
 	$(SWAP_MAKE) do-6_report do-gds
 
 # Sign-off of the ECO's layout, with its own configuration
@@ -139,3 +139,14 @@ swap-handoff:
 	test $$failed -eq 0
 
 .PHONY: swap-signoff swap-own swap-xprop-sim swap-handoff
+
+# Pictures of the ECO: the whole placement and the register file's fence, new cells in red
+SWAP_WINDOW = 33 0 70 21
+swap-image:
+	openroad -python -exit -no_init $(FLOW_ROOT)/scripts/place_dump.py --odb $(SWAP_RESULTS)/6_final.odb \
+	  --new-from $(SWAP_START) --out $(SWAP_WORK)/boxes.txt > $(SWAP_LOGS)/image.log 2>&1
+	klayout -b -r $(FLOW_ROOT)/scripts/place_image.py -rd boxes=$(SWAP_WORK)/boxes.txt \
+	  -rd image=$(SWAP_WORK)/layout.png -rd width=600 >> $(SWAP_LOGS)/image.log 2>&1
+	klayout -b -r $(FLOW_ROOT)/scripts/place_image.py -rd boxes=$(SWAP_WORK)/boxes.txt \
+	  -rd image=$(SWAP_WORK)/fence.png -rd width=700 -rd window='$(SWAP_WINDOW)' >> $(SWAP_LOGS)/image.log 2>&1
+.PHONY: swap-image

@@ -11,7 +11,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--new-from", help="start database of an ECO; cells not in it are drawn as kind eco")
     args = parser.parse_args(sys.argv[1:])
+
+    start_names = None
+    if args.new_from:
+        start = odb.read_db(odb.dbDatabase.create(), args.new_from)
+        start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
 
     db = odb.read_db(odb.dbDatabase.create(), args.odb)
     block = db.getChip().getBlock()
@@ -27,6 +33,8 @@ def main():
                 continue
             else:
                 kind = re.split(r"[/.]", inst.getName(), maxsplit=1)[0] if "/" in inst.getName() else "top"
+                if start_names is not None and inst.getName() not in start_names:
+                    kind = "eco"
             box = inst.getBBox()
             out.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
         for blockage in block.getBlockages():

@@ -20,6 +20,7 @@ COLOURS = {
     "u_regs": 0x8c564b,
     "u_clocks": 0xe377c2,
     "top": 0x17becf,
+    "eco": 0xff0000,
 }
 
 
@@ -45,7 +46,7 @@ def main():
     view = pya.LayoutView()
     index = view.show_layout(layout, True)
     view.clear_layers()
-    order = ["blockage", "macro"] + [kind for kind in layers if kind not in ("blockage", "macro", "pin")] + ["pin"]
+    order = ["blockage", "macro"] + [kind for kind in layers if kind not in ("blockage", "macro", "pin", "eco")] + ["pin", "eco"]
     for kind in order:
         if kind not in layers:
             continue
@@ -64,9 +65,14 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.max_hier()
-    view.zoom_box(die.enlarged(2, 2))
+    # An optional window (-rd window="x0 y0 x1 y1" in um) shows part of the die.
+    try:
+        area = pya.DBox(*(float(value) for value in window.split()))
+    except NameError:
+        area = die.enlarged(2, 2)
+    view.zoom_box(area)
     pixels = int(width)
-    view.save_image(image, pixels, int(round(pixels * die.height() / die.width())))
+    view.save_image(image, pixels, int(round(pixels * area.height() / area.width())))
 
 
 main()

@@ -1,6 +1,6 @@
 diff -ruN a/tests/tb/bench_flows.svh b/tests/tb/bench_flows.svh
---- a/tests/tb/bench_flows.svh	2026-12-23 19:40:23.497272887 +0000
-+++ b/tests/tb/bench_flows.svh	2026-12-23 19:40:23.500803367 +0000
+--- a/tests/tb/bench_flows.svh	2026-12-23 20:41:29.228752261 +0000
++++ b/tests/tb/bench_flows.svh	2026-12-23 20:41:29.230677321 +0000
 @@ -1059,7 +1059,7 @@
          loop_delay_now = random_range(8, 20);
          write_register(LOOP_DELAY, loop_delay_now);
@@ -21,8 +21,8 @@ diff -ruN a/tests/tb/bench_flows.svh b/tests/tb/bench_flows.svh
        /*verilator unroll_disable*/
 diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 --- a/tests/tb/bench_swap_irq.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/tb/bench_swap_irq.svh	2026-12-23 19:40:23.501090886 +0000
-@@ -0,0 +1,511 @@
++++ b/tests/tb/bench_swap_irq.svh	2026-12-23 20:41:29.230829507 +0000
+@@ -0,0 +1,512 @@
 +// Release 1.1 tests of IRQ_STATUS and IRQ_ENABLE bit 3 (swap_done), included inside sardoal_dpd_tb
 +
 +localparam int SWAP_DONE = 3;
@@ -30,7 +30,7 @@ diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 +localparam int SWEEP_FITS = 4;
 +localparam int SWEEP_ROWS = 16;
 +localparam int REFILL_LIMIT = 120000;
-+localparam int STREAM_LEAD = 400;
++localparam int STREAM_LEAD = 404;
 +localparam int STREAM_LIMIT = 2000;
 +localparam int STREAM_WRITES = 512;
 +
@@ -219,12 +219,14 @@ diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 +    fail($sformatf("no auto swap in %0d fits met a clearing write of swap_done", SWEEP_FITS));
 +endtask
 +
-+task automatic test_swap_irq();
++// The swap_done checks run after another test, so they start from a mid-run rst_n instead of the bring-up
++task automatic check_swap_irq();
 +  logic [31:0] patterns [5];
 +  int rises;
-+  bring_up();
++  root_reset(last_div4_edge() + 8);
++  first_access_after_rst_n();
 +  irq_watch = 1'b1;
-+  check_reset_values("after rst_n");
++  check_reset_values("after a mid-run rst_n");
 +
 +  // IRQ_ENABLE bit 3 reads back
 +  patterns = '{32'hffff_ffff, SWAP_DONE_BIT, 32'hffff_fff7, random32(), 32'h0};
@@ -293,22 +295,12 @@ diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 +  write_register(IRQ_ENABLE, 32'h0);
 +endtask
 +
-+// Reset ---------------------------------------------------------------------------------------------------------------
-+
-+// rst_n from time zero as bring_up starts it, without its first access
-+task automatic reset_from_zero();
-+  #(quarter_ns);
-+  rst_n = 1'b0;
-+  root_fall = 0;
-+  root_rise = NEVER;
-+  root_reset_at = 0;
-+  root_reset_length = 16;
-+  obs_rst_n = 1'b0;
-+  obs_fall_time = $realtime;
-+  obs_reset_edges = 0;
-+  obs_resetting = 1'b1;
-+  wait_until(16);
++task automatic test_swap_irq();
++  bring_up();
++  check_swap_irq();
 +endtask
++
++// Reset ---------------------------------------------------------------------------------------------------------------
 +
 +// A read presented in the cycle rst_n rises is the first accepted access
 +task automatic first_irq_read(input logic [15:0] address, input string what);
@@ -464,14 +456,18 @@ diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 +  write_register(IRQ_STATUS, 32'hf);
 +endtask
 +
-+task automatic test_swap_irq_reset();
++// Every interrupt is enabled when rst_n falls, so irq is high if the test before left any status bit set
++task automatic check_swap_irq_reset();
 +  logic [31:0] value;
 +  bit bank;
 +  int rises;
-+  reset_from_zero();
 +  irq_watch = 1'b1;
-+  first_irq_read(IRQ_STATUS, "bring-up");
-+  expect_register(IRQ_ENABLE, 32'h0, "after rst_n");
++  write_register(IRQ_ENABLE, 32'hf);
++  root_reset(last_div4_edge() + 8);
++  first_irq_read(IRQ_STATUS, "mid-run rst_n");
++  expect_register(IRQ_ENABLE, 32'h0, "after a mid-run rst_n");
++  if (s_irq)
++    fail("irq high after a mid-run rst_n");
 +
 +  // A refill cut short by CONTROL.engine_reset requests no swap
 +  tx_mode = TX_SIGNAL;
@@ -534,9 +530,14 @@ diff -ruN a/tests/tb/bench_swap_irq.svh b/tests/tb/bench_swap_irq.svh
 +    fail("irq did not rise once for the first swap after rst_n");
 +  write_register(IRQ_ENABLE, 32'h0);
 +endtask
++
++task automatic test_swap_irq_reset();
++  bring_up();
++  check_swap_irq_reset();
++endtask
 diff -ruN a/tests/tb/sardoal_dpd_tb.sv b/tests/tb/sardoal_dpd_tb.sv
---- a/tests/tb/sardoal_dpd_tb.sv	2026-12-23 19:40:23.497538915 +0000
-+++ b/tests/tb/sardoal_dpd_tb.sv	2026-12-23 19:40:23.501024542 +0000
+--- a/tests/tb/sardoal_dpd_tb.sv	2026-12-23 20:41:29.228853712 +0000
++++ b/tests/tb/sardoal_dpd_tb.sv	2026-12-23 20:41:29.230773502 +0000
 @@ -829,6 +829,7 @@
    `include "bench_axi.svh"
    `include "bench_flows.svh"
@@ -545,19 +546,38 @@ diff -ruN a/tests/tb/sardoal_dpd_tb.sv b/tests/tb/sardoal_dpd_tb.sv
  
    // Run selection
    initial begin
-@@ -888,6 +889,8 @@
+@@ -879,15 +880,23 @@
+     case (test_name)
+       "workload": test_workload();
+       "actuator": test_actuator();
+-      "regs": test_regs();
++      "regs": begin
++        test_regs();
++        check_swap_irq();
++      end
+       "capture": test_capture();
+       "rows": test_rows();
+       "reset_root": test_reset_root();
+       "reset_obs": test_reset_obs();
+       "reset_engine": test_reset_engine();
        "reset_capture": test_reset_capture();
-       "reset_all": test_reset_all();
+-      "reset_all": test_reset_all();
++      "reset_all": begin
++        test_reset_all();
++        check_swap_irq_reset();
++      end
        "scan": test_scan();
 +      "swap_irq": test_swap_irq();
 +      "swap_irq_reset": test_swap_irq_reset();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -915,6 +918,8 @@
+@@ -915,6 +924,10 @@
        "workload": limit_ns = 900000.0;
        "reset_engine": limit_ns = 900000.0;
        "rows": limit_ns = 900000.0;
++      "regs": limit_ns = 900000.0;
++      "reset_all": limit_ns = 900000.0;
 +      "swap_irq": limit_ns = 900000.0;
 +      "swap_irq_reset": limit_ns = 900000.0;
        default: limit_ns = 500000.0;

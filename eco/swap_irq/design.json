@@ -57,9 +57,7 @@
       "+test=reset_engine",
       "+test=reset_capture +seed=4",
       "+test=reset_all +seed=5",
-      "+test=scan",
-      "+test=swap_irq",
-      "+test=swap_irq_reset +seed=6"
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -720,16 +720,21 @@ detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_i
 filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
+write_db [setting ECO_OUT]
 
+# Figures of the ECO. Fill cells are counted apart, since filler_placement may reuse the names of
+# removed ones.
+set logic_added 0
 set filled 0
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    incr filled
+  if {[is_fill $inst]} {
+    if {![dict exists $start_cells [$inst getName]] || [lindex [dict get $start_cells [$inst getName]] 0] ne [$inst getLocation]} {
+      incr filled
+    }
+  } elseif {![dict exists $start_cells [$inst getName]]} {
+    incr logic_added
   }
 }
-set logic_added [expr {$added - $filled}]
-
-# Figures of the ECO
 set handle [open [setting ECO_FIGURES] w]
 puts $handle "cells_added $logic_added"
 puts $handle "fill_removed [llength $removed_fill]"
@@ -744,6 +749,4 @@ close $handle
 set handle [open [setting ECO_REMOVED_FILL] w]
 puts $handle [join $removed_fill "\n"]
 close $handle
-puts "ECO: cells_added $logic_added, cells_moved $moved, cells_resized $resized, nets_rerouted [llength $touched], fill $filled placed for [llength $removed_fill] removed"
-
-write_db [setting ECO_OUT]
+puts "ECO: cells_added $logic_added, cells_moved $moved, cells_resized $resized, nets_rerouted [llength $touched], fill cells: [llength $removed_fill] removed, $filled placed"
