@@ -207,8 +207,8 @@ The chains were stitched in the placement of clean1 and are unchanged by its ECO
 shift simulation on the netlist after the ECO passes on all eight chains. Every scan register takes the inverted output of the
 one before it, because the kit's scan flop has only an inverted output. A bit therefore comes out of a chain after as
 many clk_scan edges as the chain has registers, inverted when that number is odd. The flow writes the order of every
-chain, register by register, to ``scan_chains.txt`` among the flow's results of the routed run. That file is not among
-the hand-off views.
+chain, register by register, to ``scan_chains.txt`` among the flow's results of the routed run, and the hand-off views
+carry it as ``sardoal_dpd_scan_chains.txt``.
 
 The shift protocol is the one that mode ``shift`` is timed for:
 
@@ -245,6 +245,8 @@ Netlist          sardoal_dpd.v             none          gate-level Verilog afte
                                                          without supply pins or physical-only cells
 SPEF             sardoal_dpd.spef          all           parasitics from the flow's extraction of the routed block. The
                                                          kit has one set of extraction rules for every corner.
+Scan chains      sardoal_dpd_scan_chains   none          chain, position, register and clock domain of every scan flop,
+                 .txt                                    from scan_in[k] to scan_out[k]
 SDC              sardoal_dpd_func_ss.sdc,  SS, FF        constraints of the block alone, one file a mode and corner, with
                  sardoal_dpd_func_ff.sdc,                every figure resolved, for the netlist and SPEF above. The port
                  sardoal_dpd_shift_ss.sdc,               budgets refer to a port register's clock pin, which differs by
@@ -258,3 +260,28 @@ SDC              sardoal_dpd_func_ss.sdc,  SS, FF        constraints of the bloc
 
 Every timing figure through a macro, in the Liberty views and in the block's own sign-off, uses the macros'
 typical-only views with a 10% derate and is an estimate until characterized macro views exist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3, ``swap_done`` (interface, section IRQ_STATUS and IRQ_ENABLE), as a
+functional ECO on the routed block of release 1.0. The outline, the pins with their shapes, layers and order, and the
+place of every cell of release 1.0 are unchanged, and sign-off's frozen check compares them with release 1.0's database.
+A SoC floorplan and top-level routing made for release 1.0 therefore take release 1.1 as it is. Firmware written for
+release 1.0 reads bit 3 as 0 there and sees the new bit only if it writes IRQ_ENABLE with bit 3 set.
+
+The three registers of the change join scan chain 0 between ``u_regs/loop_delay[7]`` and ``u_regs/loop_delay[5]``, so
+chain 0 holds 1,222 flops and its scan_out is no longer inverted against its scan_in. The other seven chains are as
+above. The test program must take the chain description of release 1.1 (``sardoal_dpd_scan_chains.txt`` of its views).
+
+=========== ========== ======================= ========================
+Chain       Domain     Length (release 1.1)    scan_out against scan_in
+=========== ========== ======================= ========================
+0           clk_div2   1,222                   true
+1 to 7      as above   as above                as above
+=========== ========== ======================= ========================
+
+The views of release 1.1 are written by ``make swap-handoff`` from the ECO's database, into build/views_swap_irq, with
+the same files and limits as above. Their Liberty arcs and the crossing table are in the release 1.1 hand-off documents
+(doc/release_1_1/views.rst and doc/release_1_1/crossings.rst).
+

@@ -20,7 +20,7 @@ COLOURS = {
     "u_regs": 0x8c564b,
     "u_clocks": 0xe377c2,
     "top": 0x17becf,
-    "eco": 0xff0000,
+    "eco": 0xffd000,
 }
 
 
@@ -54,7 +54,7 @@ def main():
         properties.source = f"{layers[kind][0]}/0@{index + 1}"
         colour = COLOURS.get(kind, 0x7f7f7f)
         properties.fill_color = colour
-        properties.frame_color = colour
+        properties.frame_color = 0x000000 if kind == "eco" else colour
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     frame = pya.LayerPropertiesNode()
