@@ -91,6 +91,40 @@ compared against runs/signoff.csv.
 The design is signed off by that verdict and by our own checks. The items under "Open" above are what a reader should
 know about how it was reached and where its margins are thin.
 
+## Release 1.1: swap-done interrupt
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3, `swap_done`, set when a table swap has taken effect at the actuator,
+whether COMMAND.table_swap or auto_swap asked for it (doc/interface.rst, section IRQ_STATUS and IRQ_ENABLE, with its
+resets). It is a functional ECO on the routed database of release 1.0 (`make swap-eco`, flow/swap_irq.mk), signed off by
+its own configuration, `signoff/sardoal_dpd_swap_irq.toml`, which includes the same locked limits. The frozen RTL, bench
+and flow are untouched: the RTL and bench changes are patches in eco/swap_irq/, applied to a copy under build/, and the
+layout change is the gate-level difference eco/swap_irq/patch.sv. runs/swap1.rst describes the stage and its first run.
+
+![Register file fence after the ECO, new cells in yellow](runs/eco_fence_swap1.png)
+
+| Figure | Release 1.0 | Release 1.1 (swap1) |
+|---|---|---|
+| Cells added, moved, resized, removed (sign-off `frozen`) | | 35, 0, 0, 0 (33 of the patch, 2 hold buffers) |
+| Nets routed again | every signal net (hold ECO) | 66 by the ECO stage, 119 counted by sign-off with the router's neighbours |
+| Setup func SS / TT / FF | +35.7 / +233.1 / +281.3 ps | +36.3 / +233.1 / +281.3 ps |
+| Hold func SS / TT / FF | +31.3 / +11.2 / +0.6 ps | +32.1 / +21.9 / +7.5 ps |
+| Hold shift SS / TT / FF | +36.9 / +18.2 / +6.4 ps | +35.0 / +21.9 / +10.1 ps |
+| Placed cells, cell area | 108,444, 13,639.1 um2 | 108,479, 13,642.8 um2 |
+| Power at TT (estimate), IR drop VDD (estimate) | 49.57 mW, 2.24% | 49.58 mW, 2.24% |
+| Scan chain 0 | 1,219 flops, inverted | 1,222 flops, not inverted |
+
+Closed in swap1: the ECO moves no cell of release 1.0 and keeps its ports, pins, pin order and outline (sign-off
+`frozen`); the new flops sit on clk_div2 leaves of the existing tree and on scan chain 0; hold is repaired at FF in both
+modes, which lifts release 1.0's thin func FF endpoint from +0.6 to +7.5 ps; the layout is proved equal to the
+resynthesized patched RTL (`equiv`) and to the patched RTL (`rtl`); timing, clocks, routing, DRC and LVS pass; and our
+own checks pass on its database. The bench tests of the new bit run inside the regs and reset_all runs, since the
+bench may have twelve runs, and they fail on the frozen RTL and on four faulty copies of the patched register block.
+
+Open: the sign-off run of swap1 read the bench before its patch was applied (its regs run failed on IRQ_ENABLE bit 3)
+and had no record row yet, so the verdict of release 1.1 is the one of clean2 below. One clk_div2 leaf now drives 23
+sinks, two more than the tree builder made (slew and skew checks pass). The views of release 1.1 have the same limits
+as those of release 1.0.
+
 ## Build
 
 The project needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
@@ -100,14 +134,15 @@ place the same database. `build/` is where all output goes; it may be a link to 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
-| `make signoff` | from a clean checkout: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
+| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
 | `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
 | `make eco` | the hold ECO on the routed database, as flow variant `eco` |
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
+| `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
 ## Layout of the repository
@@ -118,7 +153,8 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | model/ | Python reference models: actuator, capture and basis, engine, PA and the float loop |
 | tests/tb/, tests/cases/ | the top-level testbench and its generated vectors with their generator |
 | tests/unit/ | unit benches |
-| flow/ | OpenROAD-flow-scripts configuration, constraints for `func` and `shift`, and hook scripts |
+| flow/ | OpenROAD-flow-scripts configuration, constraints for `func` and `shift`, hook scripts, and the two ECO stages (flow/eco/) |
+| eco/swap_irq/ | release 1.1: the RTL and bench patches, the gate-level difference, its connections and the design description of the ECO's configuration |
 | scripts/ | own checks, view writers and pictures |
 | tests/scan/, tests/xprop/ | the scan shift simulation and the four-state reset simulation |
 | signoff/ | the specification's limits, the sign-off configuration and the list of open items |
