@@ -118,6 +118,7 @@ views-doc: views-liberty
 	  grep -E '^(INFO|FAIL|Error)' $(VIEWS_WORK)/arcs_$(corner).log;) \
 	test $$status -eq 0
 	ARCS_DOC=$(VIEWS_DOC) ARCS_RUN=$(VIEWS_RUN) ARCS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	  $(if $(VIEWS_TARGET),ARCS_TARGET=$(VIEWS_TARGET)) $(if $(VIEWS_SOURCE),ARCS_SOURCE='$(VIEWS_SOURCE)') \
 	  ARCS_TABLES='$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arcs_$(corner).tsv)' \
 	  ARCS_CHECKS='$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/check_$(mode)_$(corner).tsv))' \
 	  tclsh $(FLOW_ROOT)/scripts/compare_arcs.tcl
