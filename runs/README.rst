@@ -24,7 +24,10 @@ eco1       2fb9dda           hold ECO on full1, GDS,     +38.5       0          
 clean1     c793aae           make signoff from a clean   +35.7      0            +0.6        0         0     13,639 cells,
                              checkout: GDS, hold ECO,                              (func FF)                    2,468 macros
                              full sign-off
+clean2     c793aae +         make signoff: release 1.0   +36.3      0            +7.5        0         0     13,643 cells,
+           eco/swap_irq      again, then the swap_irq                 (func FF)                    2,468 macros
+           patch             ECO and its sign-off
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst`` and ``clean1.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst`` and ``clean2.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

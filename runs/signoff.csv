@@ -16,3 +16,20 @@ sardoal_dpd,setup_slack_ns,0.03569
 sardoal_dpd,synth_cells,108190
 sardoal_dpd,timed_endpoints,34599
 sardoal_dpd,wire_length_um,513237
+sardoal_dpd_swap_irq,bench_engine_cycles_per_row,224
+sardoal_dpd_swap_irq,bench_forward_latency_cycles,13
+sardoal_dpd_swap_irq,bench_passthrough_latency_cycles,2
+sardoal_dpd_swap_irq,bench_tx_samples_per_cycle,1
+sardoal_dpd_swap_irq,cell_area_um2,13642.8
+sardoal_dpd_swap_irq,core_area_um2,29594
+sardoal_dpd_swap_irq,die_area_um2,31120.1
+sardoal_dpd_swap_irq,excepted_endpoints,164
+sardoal_dpd_swap_irq,exceptions,11
+sardoal_dpd_swap_irq,hold_slack_ns,0.007522
+sardoal_dpd_swap_irq,max_delays_ns,0.941
+sardoal_dpd_swap_irq,period_ns,0.941176
+sardoal_dpd_swap_irq,power_mw,49.5748
+sardoal_dpd_swap_irq,setup_slack_ns,0.036344
+sardoal_dpd_swap_irq,synth_cells,108288
+sardoal_dpd_swap_irq,timed_endpoints,34611
+sardoal_dpd_swap_irq,wire_length_um,513556

@@ -120,8 +120,15 @@ resynthesized patched RTL (`equiv`) and to the patched RTL (`rtl`); timing, cloc
 own checks pass on its database. The bench tests of the new bit run inside the regs and reset_all runs, since the
 bench may have twelve runs, and they fail on the frozen RTL and on four faulty copies of the patched register block.
 
-Open: the sign-off run of swap1 read the bench before its patch was applied (its regs run failed on IRQ_ENABLE bit 3)
-and had no record row yet, so the verdict of release 1.1 is the one of clean2 below. One clk_div2 leaf now drives 23
+Signed off in clean2 (runs/clean2.rst): one `make signoff` from a clean checkout of `69f830e` rebuilt release 1.0 to
+the same netlist and figures (`SIGNOFF PASS sardoal_dpd: 28 passed`) and then ran the ECO and its sign-off,
+`SIGNOFF PASS sardoal_dpd_swap_irq: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with our own
+checks (8 of 8) and the hand-off (6 of 6) passing on both databases. The figures in the table are clean2's (equal to
+swap1's but for the wire length, 513,556 um). Release 1.1 is the commit that records clean2 (tag `v1.1`).
+
+Open: `signoff run --release` and CI were not run on the release 1.1 commit. The release 1.1 views document still
+carries the older wording (the views "after the hold ECO"); `make swap-handoff` at `dfe1662` or later writes the
+corrected text. One clk_div2 leaf now drives 23
 sinks, two more than the tree builder made (slew and skew checks pass). The views of release 1.1 have the same limits
 as those of release 1.0.
 
