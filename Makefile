@@ -11,6 +11,7 @@ include flow/sims.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/swap_irq.mk
+include flow/capture_timing.mk
 include flow/crossings.mk
 include flow/signoff.mk
 

@@ -16,15 +16,29 @@ The only parameter is ``TAPS``, the number of memory taps, which is 3 by default
 the first synthesis, to whichever value comes nearest the cell estimate below. A fourth tap adds a fourth table macro and
 spreads the 14 coefficients 4, 4, 3, 3 instead of 5, 5, 4. The throughput is the same for both values.
 
-======== ========== ================================================== ==================================
-Mode     Name       Clocks                                             Held by case analysis
-======== ========== ================================================== ==================================
-Normal   ``func``   clk_root, clk_div2, clk_div4, axi_aclk, clk_obs     scan_mode = 0, scan_en = 0
-Shift    ``shift``  clk_scan on every register                         scan_mode = 1, scan_en = 1
-======== ========== ================================================== ==================================
+======== =========== ================================================== ==================================
+Mode     Name        Clocks                                             Held by case analysis
+======== =========== ================================================== ==================================
+Normal   ``func``    clk_root, clk_div2, clk_div4, axi_aclk, clk_obs     scan_mode = 0, scan_en = 0
+Shift    ``shift``   clk_scan on every register                         scan_mode = 1, scan_en = 1
+Capture  ``capture`` clk_scan on every register                         scan_mode = 1, scan_en = 0
+======== =========== ================================================== ==================================
 
 In shift mode the two clock multiplexers select clk_scan and the test enable of every clock gate (scan_mode) bypasses the
 divider. All registers then shift on clk_scan.
+
+Capture mode is the other half of a stuck-at test. scan_mode stays at 1, so the multiplexers and the open clock gates
+still put clk_scan on every register, and with scan_en at 0 each scan flop takes its functional D input on the capture
+edge. clk_scan runs at 100 MHz, the test clock of the specification, in capture as in shift. Both resets, rst_n and
+obs_rst_n, are held released (high) for the whole test, shift and capture alike. With scan_mode at 1 the reset
+synchronizers pass their input straight through, so a reset pulse in capture would reach the registers without
+resynchronization, and the test never gives one. The limits are those of shift: 8 ps of hold uncertainty, 3% of the
+period (300 ps) for setup, and 40% of the period outside the block at every port.
+
+In capture every path between two registers is a path inside clk_scan, including those that are crossings in ``func``.
+The clk_obs registers and the clk_div2 read side of the observation FIFO then capture from each other on the same edge,
+through clock trees that were built for ``func``, where those paths are asynchronous. Their hold is timed in capture like
+any other.
 
 Function and latency
 --------------------
@@ -146,7 +160,7 @@ clk_div2    divider gates on clk_core        1,882.353     56.47              ri
 clk_div4    divider gates on clk_core        3,764.706     112.94             every edge is also a clk_div2 edge
 axi_aclk    output port, south edge          1,882.353     56.47              clk_div2 forwarded to the control bridge
 clk_obs     port, north edge                 1,882.353     56.47              asynchronous to all others
-clk_scan    port, south edge                 10,000        300                shift mode only
+clk_scan    port, south edge                 10,000        300                shift and capture modes only
 =========== ================================ ============= ================== =============================================
 
 Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for all clocks. Each corner carries a 5% derate on

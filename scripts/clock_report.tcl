@@ -16,6 +16,7 @@ set liberty_files [setting CLOCK_LIBERTY]
 set rc_file [setting CLOCK_RC]
 set limits_file [setting CLOCK_LIMITS]
 set report_file [setting CLOCK_REPORT]
+set mode [setting CLOCK_MODE func]
 
 # Limits in ps
 array set limit {
@@ -229,6 +230,42 @@ proc spread {names side} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [list [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
+# Scan capture: every sink is on clk_scan, so the sinks are grouped by the func tree that reaches
+# them, and each tree's insertion delay and skew and the offsets between the trees are reported.
+if {$mode eq "capture"} {
+  source [file join [file dirname [info script]] clock_trees.tcl]
+  set tree_members [dict create]
+  if {[catch {
+    dict for {name entry} $latency {
+      dict lappend tree_members [tree_of_pin $name] $name
+    }
+  } message]} {
+    stop "clock trees: $message"
+  }
+  set means [dict create]
+  foreach tree {clk_root clk_div2 clk_div4 clk_obs} {
+    if {![dict exists $tree_members $tree]} {
+      result 0 "tree $tree under clk_scan" "reaches no sink"
+      continue
+    }
+    set names [dict get $tree_members $tree]
+    lassign [spread $names max] low high mean
+    lassign [spread $names min] low_early high_early mean_early
+    dict set means $tree $mean
+    info_line "insertion $tree under clk_scan" \
+      "late max [ps $high] min [ps $low] mean [ps $mean] ps, early max [ps $high_early] min [ps $low_early] mean [ps $mean_early] ps over [llength $names] sinks"
+    info_line "skew $tree under clk_scan" \
+      "late [ps [expr {$high - $low}]] ps, early [ps [expr {$high_early - $low_early}]] ps"
+  }
+  foreach {from to} {clk_obs clk_div2 clk_root clk_div2 clk_root clk_div4 clk_obs clk_root} {
+    if {[dict exists $means $from] && [dict exists $means $to]} {
+      info_line "offset $from-$to under clk_scan" \
+        "mean late insertion of $to less that of $from: [ps [expr {[dict get $means $to] - [dict get $means $from]}]] ps"
+    }
+  }
+  finish
 }
 
 foreach domain $domains {

@@ -1,0 +1,175 @@
+# Capture-mode paths of the routed block at one corner, by the func clock trees at each end
+
+# Settings
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting CAPTURE_CORNER]
+set odb_file [setting CAPTURE_ODB]
+set spef_file [setting CAPTURE_SPEF]
+set sdc_file [setting CAPTURE_SDC]
+set liberty_files [setting CAPTURE_LIBERTY]
+set result_file [setting CAPTURE_RESULT]
+set margin_ps [setting CAPTURE_MARGIN 20]
+set path_limit [setting CAPTURE_PATHS 200000]
+set started [clock milliseconds]
+
+set failures 0
+
+proc fail {figure detail} {
+  puts "FAIL $::corner $figure: $detail"
+  incr ::failures
+}
+
+proc stop {figure reason} {
+  fail $figure $reason
+  puts "capture_paths: stopped at $::corner"
+  exit 1
+}
+
+# Inputs
+if {$corner ni {SS TT FF}} {
+  stop inputs "CAPTURE_CORNER is '$corner', want SS, TT or FF"
+}
+foreach {name path} [list CAPTURE_ODB $odb_file CAPTURE_SPEF $spef_file CAPTURE_SDC $sdc_file] {
+  if {$path eq "" || ![file readable $path]} {
+    stop inputs "$name: no readable file '$path'"
+  }
+}
+if {$result_file eq ""} {
+  stop inputs "CAPTURE_RESULT names no result file"
+}
+if {![llength $liberty_files]} {
+  stop inputs "CAPTURE_LIBERTY names no Liberty file"
+}
+file delete -force $result_file
+
+# Design and constraints
+# The kit's Liberty has timing groups on output pins, which OpenSTA reports and skips.
+suppress_message STA 1212
+if {[catch {
+  foreach path $liberty_files {
+    read_liberty $path
+  }
+  read_db $odb_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_spef $spef_file
+  sta::worst_slack_cmd max
+} message]} {
+  stop "reading the design" $message
+}
+if {[llength [all_clocks]] != 2 || ![llength [get_clocks -quiet clk_scan]]} {
+  stop clocks "want clk_scan and axi_aclk alone, found [lmap clock [all_clocks] {get_name $clock}]"
+}
+
+# Func clock tree of each clock pin
+source [file join [file dirname [info script]] clock_trees.tcl]
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# Class of one end of a path: the func tree of its clock pin, or the port
+proc end_class {pin} {
+  if {$pin eq "" || $pin eq "NULL"} {
+    return port
+  }
+  set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $name]]} {
+    return port
+  }
+  if {![get_property $pin is_clock]} {
+    error "path end $name is neither a port nor a clock pin"
+  }
+  return [tree_of_pin $name]
+}
+
+# Insertion delay of each tree under clk_scan, early and late, from the port
+proc sink_latency {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+  if {$path eq "NULL"} {
+    error "no $side arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+set latencies [dict create]
+set handle [open $result_file w]
+puts $handle [join [list corner $corner [file normalize $odb_file]] "\t"]
+if {[catch {
+  foreach pin [all_registers -clock_pins] {
+    set tree [tree_of_pin [get_full_name $pin]]
+    foreach side {min max} {
+      set value [sink_latency $pin $side]
+      dict lappend latencies "$tree $side" $value
+    }
+  }
+} message]} {
+  close $handle
+  stop insertion $message
+}
+foreach key [lsort [dict keys $latencies]] {
+  set values [lsort -real [dict get $latencies $key]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set line [list insertion {*}$key [llength $values] [format %.1f [lindex $values 0]] \
+    [format %.1f $mean] [format %.1f [lindex $values end]]]
+  puts $handle [join $line "\t"]
+  puts "INFO $corner insertion [lindex $key 0] [lindex $key 1]: [llength $values] sinks, min [lindex $line 4] mean [lindex $line 5] max [lindex $line 6] ps"
+}
+
+# Paths below the margin, one for each endpoint, by class
+foreach side {min max} {
+  set check [expr {$side eq "min" ? "hold" : "setup"}]
+  set ends [find_timing_paths -path_delay $side -slack_max [expr {$margin_ps * 1e-12}] \
+    -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] >= $path_limit} {
+    fail $check "[llength $ends] endpoints below $margin_ps ps reach the limit of $path_limit"
+  }
+  set classes [dict create]
+  foreach end $ends {
+    if {[catch {
+      set class "[end_class [$end startpoint]] [end_class [get_property $end endpoint_clock_pin]]"
+    } message]} {
+      close $handle
+      stop $check $message
+    }
+    set slack [$end slack]
+    dict lappend classes $class $slack
+    puts $handle [join [list path $check {*}$class [ps $slack] [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]] "\t"]
+  }
+  foreach class [lsort [dict keys $classes]] {
+    set slacks [dict get $classes $class]
+    set worst [tcl::mathfunc::min {*}$slacks]
+    set misses 0
+    foreach slack $slacks {
+      if {$slack < 0} {
+        incr misses
+      }
+    }
+    puts $handle [join [list class $check {*}$class [llength $slacks] $misses [ps $worst]] "\t"]
+    puts "INFO $corner $check [lindex $class 0] to [lindex $class 1]: [llength $slacks] endpoints below $margin_ps ps, $misses below 0, worst [ps $worst] ps"
+  }
+  puts "INFO $corner $check: worst [ps [sta::worst_slack_cmd $side]] ps over the whole block"
+}
+
+# The worst hold paths in full
+sta::redirect_file_begin [file rootname $result_file].paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1
+sta::redirect_file_end
+close $handle
+
+set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
+if {$failures} {
+  puts "capture_paths: $failures failures at $corner after $seconds s"
+  exit 1
+}
+puts "capture_paths: done at $corner in $seconds s"
+exit 0
