@@ -48,7 +48,8 @@ if {![llength $liberty_files]} {
 }
 file delete -force $result_file
 
-# Design and constraints
+# Design, parasitics and constraints, in sign-off's order: the port budgets refer to the register
+# nearest the mean clock arrival, which the SDC finds with the parasitics read.
 # The kit's Liberty has timing groups on output pins, which OpenSTA reports and skips.
 suppress_message STA 1212
 if {[catch {
@@ -56,10 +57,12 @@ if {[catch {
     read_liberty $path
   }
   read_db $odb_file
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
+  read_spef $spef_file
+  sta::set_path_divider /
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  read_spef $spef_file
   sta::worst_slack_cmd max
 } message]} {
   stop "reading the design" $message
@@ -84,10 +87,16 @@ proc end_class {pin} {
   if {[llength [get_ports -quiet $name]]} {
     return port
   }
-  if {![get_property $pin is_clock]} {
-    error "path end $name is neither a port nor a clock pin"
+  if {[get_property $pin is_clock]} {
+    return [tree_of_pin $pin]
   }
-  return [tree_of_pin $name]
+  # A path can start at a register's output, where the timer starts it from the output pin
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other direction] eq "input" && [get_property $other is_clock]} {
+      return [tree_of_pin $other]
+    }
+  }
+  error "path end $name is neither a port nor on a clocked cell"
 }
 
 # Insertion delay of each tree under clk_scan, early and late, from the port
@@ -105,7 +114,7 @@ set handle [open $result_file w]
 puts $handle [join [list corner $corner [file normalize $odb_file]] "\t"]
 if {[catch {
   foreach pin [all_registers -clock_pins] {
-    set tree [tree_of_pin [get_full_name $pin]]
+    set tree [tree_of_pin $pin]
     foreach side {min max} {
       set value [sink_latency $pin $side]
       dict lappend latencies "$tree $side" $value
@@ -124,39 +133,52 @@ foreach key [lsort [dict keys $latencies]] {
   puts "INFO $corner insertion [lindex $key 0] [lindex $key 1]: [llength $values] sinks, min [lindex $line 4] mean [lindex $line 5] max [lindex $line 6] ps"
 }
 
-# Paths below the margin, one for each endpoint, by class
+# Every timed endpoint with its worst path, by class. The endpoints below the margin are listed.
 foreach side {min max} {
   set check [expr {$side eq "min" ? "hold" : "setup"}]
-  set ends [find_timing_paths -path_delay $side -slack_max [expr {$margin_ps * 1e-12}] \
-    -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 \
+    -sort_by_slack -unique_paths_to_endpoint]
   if {[llength $ends] >= $path_limit} {
-    fail $check "[llength $ends] endpoints below $margin_ps ps reach the limit of $path_limit"
+    fail $check "[llength $ends] endpoints reach the limit of $path_limit"
   }
   set classes [dict create]
   foreach end $ends {
     if {[catch {
-      set class "[end_class [$end startpoint]] [end_class [get_property $end endpoint_clock_pin]]"
+      set endpoint [get_property $end endpoint]
+      if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
+        set to port
+      } else {
+        set to [end_class [get_property $end endpoint_clock_pin]]
+      }
+      set class "[end_class [get_property $end startpoint]] $to"
     } message]} {
       close $handle
       stop $check $message
     }
     set slack [$end slack]
     dict lappend classes $class $slack
-    puts $handle [join [list path $check {*}$class [ps $slack] [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]] "\t"]
+    if {$slack * 1e12 < $margin_ps} {
+      puts $handle [join [list path $check {*}$class [ps $slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]] "\t"]
+    }
   }
   foreach class [lsort [dict keys $classes]] {
     set slacks [dict get $classes $class]
     set worst [tcl::mathfunc::min {*}$slacks]
+    set near 0
     set misses 0
     foreach slack $slacks {
+      if {$slack * 1e12 < $margin_ps} {
+        incr near
+      }
       if {$slack < 0} {
         incr misses
       }
     }
-    puts $handle [join [list class $check {*}$class [llength $slacks] $misses [ps $worst]] "\t"]
-    puts "INFO $corner $check [lindex $class 0] to [lindex $class 1]: [llength $slacks] endpoints below $margin_ps ps, $misses below 0, worst [ps $worst] ps"
+    puts $handle [join [list class $check {*}$class [llength $slacks] $near $misses [ps $worst]] "\t"]
+    puts "INFO $corner $check [lindex $class 0] to [lindex $class 1]: [llength $slacks] endpoints, $near below $margin_ps ps, $misses below 0, worst [ps $worst] ps"
   }
-  puts "INFO $corner $check: worst [ps [sta::worst_slack_cmd $side]] ps over the whole block"
+  puts "INFO $corner $check: worst [ps [sta::worst_slack_cmd $side]] ps over [llength $ends] endpoints"
 }
 
 # The worst hold paths in full

@@ -238,8 +238,10 @@ if {$mode eq "capture"} {
   source [file join [file dirname [info script]] clock_trees.tcl]
   set tree_members [dict create]
   if {[catch {
-    dict for {name entry} $latency {
-      dict lappend tree_members [tree_of_pin $name] $name
+    dict for {name pin} [clock_sinks] {
+      if {[dict exists $latency $name]} {
+        dict lappend tree_members [tree_of_pin $pin] $name
+      }
     }
   } message]} {
     stop "clock trees: $message"

@@ -29,12 +29,17 @@ proc tree_of_net {net} {
       }
     }
     if {$tree eq ""} {
+      # A unit's own clock gate stays in the tree of its clock input.
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^ICG} $master]} {
+        set inputs [list [$inst findITerm CLK]]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+      } else {
         error "clock net $name is driven by $inst_name ($master), which starts no known tree"
       }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      foreach input $inputs {
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
           set tree [tree_of_net [$input getNet]]
         }
       }
@@ -47,10 +52,11 @@ proc tree_of_net {net} {
   return $tree
 }
 
-# Tree of one clock pin, by its full name
-proc tree_of_pin {name} {
-  set iterm [[ord::get_db_block] findITerm $name]
-  if {$iterm eq "NULL"} {
+# Tree of one clock pin of the timer
+proc tree_of_pin {pin} {
+  set name [get_full_name $pin]
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {$iterm eq "NULL" || $iterm eq ""} {
     error "no database pin $name"
   }
   set net [$iterm getNet]
