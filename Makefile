@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sims.mk
 include flow/views.mk
+include flow/models.mk
 include flow/eco.mk
 include flow/swap_irq.mk
 include flow/capture_timing.mk

@@ -88,3 +88,24 @@ cap-own:
 	done; \
 	echo "own checks of release 1.2: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off of release 1.2: release 1.1's views again, with TT beside SS and FF, the SDC of all three
+# modes, AXI4-Lite and irq arcs and an early companion in the func models, models of mode shift,
+# the model QA and the document. The crossing table is release 1.1's, since the database is.
+CAP_VIEWS = VIEWS_DIR=$(BUILD)/views_capture_timing VIEWS_RESULTS=$(CAP_RESULTS) \
+  VIEWS_SIGNOFF=$(BUILD)/signoff/capture_timing VIEWS_CHAINS=$(CAP_RESULTS)/scan_chains.txt \
+  VIEWS_CORNERS="ss tt ff" VIEWS_MODES="func shift capture" VIEWS_AXI=1 VIEWS_EARLY=1 VIEWS_MODEL_MODES=shift \
+  MODELS_QA_CORNERS="ss tt ff" VIEWS_QA=$(BUILD)/views_capture_timing_work/models_qa/qa.tsv \
+  VIEWS_DOC=$(FLOW_ROOT)/doc/release_1_2/views.rst VIEWS_RUN=clean3 VIEWS_TARGET=cap-handoff \
+  VIEWS_SOURCE="the routed block of release 1.1, which release 1.2 keeps unchanged"
+CAP_HANDOFF = views views-check views-check-bad models-qa models-qa-bad views-doc
+.PHONY: cap-handoff
+cap-handoff:
+	@mkdir -p $(FLOW_ROOT)/doc/release_1_2
+	@passed=0; failed=0; \
+	for step in $(CAP_HANDOFF); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(CAP_VIEWS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "hand-off of release 1.2: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -9,10 +9,11 @@ VIEWS_THREADS ?= 2
 # Scan chain order, register by register, as the flow stitched it (the hold ECO keeps it)
 VIEWS_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-# Corners of the views: the kit's SS and FF Liberty with the macros' typical views
-VIEWS_CORNERS = ss ff
-VIEWS_MODES = func shift
-views_upper = $(if $(filter ss,$(1)),SS,FF)
+# Corners and modes of the views: the kit's Liberty of each corner with the macros' typical views.
+# Releases 1.0 and 1.1 deliver SS and FF, func and shift; release 1.2 adds TT and capture.
+VIEWS_CORNERS ?= ss ff
+VIEWS_MODES ?= func shift
+views_upper = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
 # The kit's clock gates carry a condition on their clock arc, and with it OpenSTA passes no clock
 # through the divider gates in shift mode, so the registers behind them go untimed. Every session
@@ -20,11 +21,17 @@ views_upper = $(if $(filter ss,$(1)),SS,FF)
 VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
 VIEWS_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 views_lib = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(VIEWS_LIBERTY)/$(notdir $(file)),$(file)))
-views_libs_ss = $(call views_lib,$(CHECK_LIBS_slow))
-views_libs_ff = $(call views_lib,$(CHECK_LIBS_fast))
+views_kit_ss = $(CHECK_LIBS_slow)
+views_kit_tt = $(call check_libs,TT)
+views_kit_ff = $(CHECK_LIBS_fast)
+views_libs_ss = $(call views_lib,$(views_kit_ss))
+views_libs_tt = $(call views_lib,$(views_kit_tt))
+views_libs_ff = $(call views_lib,$(views_kit_ff))
+# The model checks may run at corners that the views leave out.
+VIEWS_LIBERTY_CORNERS = $(VIEWS_CORNERS) $(filter-out $(VIEWS_CORNERS),$(MODELS_QA_CORNERS))
 
 # One openroad session for each view: (settings, log stem)
-view_session = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK); \
+view_session = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && \
   VIEW_ODB=$(VIEWS_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_RESULTS)/6_final.spef $(1) \
   openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(FLOW_ROOT)/scripts/write_views.tcl \
   > $(VIEWS_WORK)/views_$(2).log 2>&1
@@ -41,7 +48,7 @@ sdc_session = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && \
 
 views-liberty:
 	@mkdir -p $(VIEWS_LIBERTY)
-	@for file in $(foreach file,$(CHECK_LIBS_slow) $(CHECK_LIBS_fast),$(if $(findstring _SEQ_,$(file)),$(file))); do \
+	@for file in $(foreach file,$(foreach corner,$(VIEWS_LIBERTY_CORNERS),$(views_kit_$(corner))),$(if $(findstring _SEQ_,$(file)),$(file))); do \
 	  test `grep -c '$(VIEWS_GATE_CONDITION)' $$file` -gt 0 || { echo "views: no clock-gate condition in $$file"; exit 1; }; \
 	  grep -v '$(VIEWS_GATE_CONDITION)' $$file > $(VIEWS_LIBERTY)/`basename $$file` || exit 1; \
 	done
@@ -49,15 +56,54 @@ views-liberty:
 gds: finish
 	$(FLOW_MAKE) gds
 
-# GDS, LEF, Liberty at SS and FF (each in a session of its own), netlist, SPEF and the stand-alone
-# SDC of both modes at both corners. The Liberty models read the delivered func constraints.
+# Liberty models beyond the func model of releases 1.0 and 1.1. VIEWS_AXI=1 gives the func models
+# arcs for the AXI4-Lite port and irq, related to clk_root, VIEWS_EARLY=1 adds
+# a model with the early clock-to-output for the timer's min analysis, and VIEWS_MODEL_MODES adds a
+# model of each mode named there (shift, capture).
+VIEWS_AXI ?=
+VIEWS_EARLY ?=
+VIEWS_MODEL_MODES ?=
+VIEWS_AXI_PORTS = axi_* irq
+# The low bits of the response fields are tied low, since the port answers only OKAY or SLVERR.
+VIEWS_AXI_CONSTANT = axi_bresp[0] axi_rresp[0]
+VIEWS_AXI_NOTE = AXI4-Lite and irq arcs are related to clk_root but stand for clk_div2, which rises on every second \
+  clk_root rising edge, together with axi_aclk. Time them on a generated clock at axi_aclk (edges 1 2 5 of clk_root) \
+  with a multicycle of 2 for setup and 1 for hold (Sardoal-DPD integration notes, section Liberty models).
+VIEWS_FORWARD_NOTE = axi_aclk carries the MODE clock through the open divider gate as a combinational arc.
+
+# Func model of one corner: (corner)
+views_early = $(if $(VIEWS_EARLY),VIEW_EARLY_OUT=$(VIEWS_WORK)/func_$(1)_early.tsv)
+views_func_model = $(if $(VIEWS_AXI), \
+  $(call view_session,VIEW_KIND=lib VIEW_CORNER=$(1) VIEW_LIBERTY='$(views_libs_$(1))' $(call views_early,$(1)) \
+    VIEW_SDC=$(VIEWS_DIR)/sardoal_dpd_func_$(1).sdc VIEW_OUT=$(VIEWS_WORK)/func_$(1)_base.lib \
+    VIEW_FORWARD_CLOCKS='clk_div2 axi_aclk' VIEW_FORWARD_PORTS='$(VIEWS_AXI_PORTS)' VIEW_FORWARD_CHECK=clk_div2 \
+    VIEW_FORWARD_OUT=$(VIEWS_WORK)/func_$(1)_forward.lib,$(1)) && \
+  tclsh $(FLOW_ROOT)/scripts/models_liberty.tcl merge $(VIEWS_WORK)/func_$(1)_base.lib \
+    $(VIEWS_WORK)/func_$(1)_forward.lib $(VIEWS_DIR)/sardoal_dpd_$(1).lib axi_aclk '$(VIEWS_AXI_PORTS)' \
+    '$(VIEWS_AXI_CONSTANT)' '$(VIEWS_AXI_NOTE)', \
+  $(call view_session,VIEW_KIND=lib VIEW_CORNER=$(1) VIEW_LIBERTY='$(views_libs_$(1))' $(call views_early,$(1)) \
+    VIEW_SDC=$(VIEWS_DIR)/sardoal_dpd_func_$(1).sdc VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd_$(1).lib,$(1))) \
+  $(if $(VIEWS_EARLY),&& tclsh $(FLOW_ROOT)/scripts/models_liberty.tcl early $(VIEWS_DIR)/sardoal_dpd_$(1).lib \
+    $(VIEWS_WORK)/func_$(1)_early.tsv $(VIEWS_DIR)/sardoal_dpd_$(1)_early.lib)
+
+# Model of a test mode at one corner: (mode, corner). Its SDC drives every input through a buffer,
+# which the model leaves to the integrator, and axi_aclk is a generated clock on the output port,
+# which the model writer can't relate to the mode's clock, so both are taken out first.
+views_mode_model = $(call view_session,VIEW_KIND=lib VIEW_CORNER=$(2) VIEW_LIBRARY=sardoal_dpd_$(1)_$(2) \
+    VIEW_LIBERTY='$(views_libs_$(2))' VIEW_SDC=$(VIEWS_DIR)/sardoal_dpd_$(1)_$(2).sdc \
+    VIEW_SDC_DRIVERLESS=$(VIEWS_WORK)/$(1)_$(2)_driverless.sdc VIEW_FORWARD_CLOCKS=axi_aclk \
+    VIEW_FORWARD_OUT=$(VIEWS_WORK)/$(1)_$(2)_forward.lib,$(1)_$(2)) && \
+  tclsh $(FLOW_ROOT)/scripts/models_liberty.tcl merge $(VIEWS_WORK)/$(1)_$(2)_forward.lib \
+    $(VIEWS_WORK)/$(1)_$(2)_forward.lib $(VIEWS_DIR)/sardoal_dpd_$(1)_$(2).lib axi_aclk 'scan_in* scan_out*' '' \
+    '$(subst MODE,$(1),$(VIEWS_FORWARD_NOTE))'
+
+# GDS, LEF, the Liberty models of each corner (each in a session of its own), netlist, SPEF and the
+# stand-alone SDC of every mode at every corner. The func models read the delivered func constraints.
 views: views-liberty
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call sdc_session,$(mode),$(corner)) && )) true
 	$(call view_session,VIEW_KIND=lef VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd.lef,lef)
-	$(call view_session,VIEW_KIND=lib VIEW_CORNER=ss VIEW_LIBERTY='$(views_libs_ss)' \
-	  VIEW_SDC=$(VIEWS_DIR)/sardoal_dpd_func_ss.sdc VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd_ss.lib,ss)
-	$(call view_session,VIEW_KIND=lib VIEW_CORNER=ff VIEW_LIBERTY='$(views_libs_ff)' \
-	  VIEW_SDC=$(VIEWS_DIR)/sardoal_dpd_func_ff.sdc VIEW_OUT=$(VIEWS_DIR)/sardoal_dpd_ff.lib,ff)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_func_model,$(corner)) && ) true
+	$(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_mode_model,$(mode),$(corner)) && )) true
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/sardoal_dpd.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/sardoal_dpd.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/sardoal_dpd.spef
@@ -105,10 +151,12 @@ views-check-bad: views-liberty
 # of views-check. VIEWS_RUN names the run whose database the views come from.
 VIEWS_RUN ?= clean2
 VIEWS_DOC ?= $(FLOW_ROOT)/doc/views.rst
+# The model QA table of make models-qa, when the document carries it
+VIEWS_QA ?=
 arcs_session = mkdir -p $(VIEWS_WORK) && \
   ARCS_CORNER=$(call views_upper,$(1)) ARCS_LIBERTY='$(views_libs_$(1))' ARCS_MODEL=$(VIEWS_DIR)/sardoal_dpd_$(1).lib \
   ARCS_SDC=$(VIEWS_DIR)/sardoal_dpd_func_$(1).sdc ARCS_NETLIST=$(VIEWS_DIR)/sardoal_dpd.v \
-  ARCS_SPEF=$(VIEWS_DIR)/sardoal_dpd.spef ARCS_OUT=$(VIEWS_WORK)/arcs_$(1).tsv \
+  ARCS_SPEF=$(VIEWS_DIR)/sardoal_dpd.spef ARCS_OUT=$(VIEWS_WORK)/arcs_$(1).tsv ARCS_AXI=$(VIEWS_AXI) \
   sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(FLOW_ROOT)/scripts/compare_arcs.tcl \
   > $(VIEWS_WORK)/arcs_$(1).log 2>&1
 
@@ -117,7 +165,8 @@ views-doc: views-liberty
 	$(foreach corner,$(VIEWS_CORNERS),$(call arcs_session,$(corner)) || status=1; \
 	  grep -E '^(INFO|FAIL|Error)' $(VIEWS_WORK)/arcs_$(corner).log;) \
 	test $$status -eq 0
-	ARCS_DOC=$(VIEWS_DOC) ARCS_RUN=$(VIEWS_RUN) ARCS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	ARCS_DOC=$(VIEWS_DOC) ARCS_RUN=$(VIEWS_RUN) ARCS_TOLERANCE=$(VIEWS_TOLERANCE) ARCS_CORNERS='$(VIEWS_CORNERS)' \
+	  ARCS_MODES='$(VIEWS_MODES)' ARCS_MODEL_MODES='$(VIEWS_MODEL_MODES)' ARCS_AXI=$(VIEWS_AXI) ARCS_QA=$(VIEWS_QA) \
 	  $(if $(VIEWS_TARGET),ARCS_TARGET=$(VIEWS_TARGET)) $(if $(VIEWS_SOURCE),ARCS_SOURCE='$(VIEWS_SOURCE)') \
 	  ARCS_TABLES='$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arcs_$(corner).tsv)' \
 	  ARCS_CHECKS='$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/check_$(mode)_$(corner).tsv))' \

@@ -14,19 +14,25 @@ proc file_text {file} {
   return $text
 }
 
-# Port, edge of the block, check, clock. The AXI port counts from clk_div2, which is declared
-# inside the block, so write_timing_model gives it no arc.
+# Port, edge of the block, check, clock of the model, clock of the timer. The AXI port counts from
+# clk_div2, which is declared inside the block, so write_timing_model gives it no arc unless the
+# views are written with the AXI arcs, which relate it to clk_root.
 set arcs {
-  {tx_in_data[0] west setup clk_root present}
-  {tx_in_data[0] west hold clk_root present}
-  {pt_in_data[0] west setup clk_root present}
-  {dac_out_data[0] east output clk_root present}
-  {pt_out_data[0] east output clk_root present}
-  {obs_in_data[8] north setup clk_obs present}
-  {obs_in_data[8] north hold clk_obs present}
-  {scan_in[4] south setup clk_root present}
-  {axi_wdata[0] south setup axi_aclk absent}
-  {axi_rdata[0] south output axi_aclk absent}
+  {tx_in_data[0] west setup clk_root clk_root present}
+  {tx_in_data[0] west hold clk_root clk_root present}
+  {pt_in_data[0] west setup clk_root clk_root present}
+  {dac_out_data[0] east output clk_root clk_root present}
+  {pt_out_data[0] east output clk_root clk_root present}
+  {obs_in_data[8] north setup clk_obs clk_obs present}
+  {obs_in_data[8] north hold clk_obs clk_obs present}
+  {scan_in[4] south setup clk_root clk_root present}
+}
+if {[info exists ::env(ARCS_AXI)] && $::env(ARCS_AXI) ne ""} {
+  lappend arcs {axi_wdata[0] south setup clk_root clk_div2 present} {axi_wdata[0] south hold clk_root clk_div2 present} \
+    {axi_awaddr[15] south setup clk_root clk_div2 present} {axi_rdata[0] south output clk_root clk_div2 present} \
+    {irq south output clk_root clk_div2 present}
+} else {
+  lappend arcs {axi_wdata[0] south setup axi_aclk axi_aclk absent} {axi_rdata[0] south output axi_aclk axi_aclk absent}
 }
 
 # Text of the group that opens at the first brace after start
@@ -176,6 +182,72 @@ proc ps {value} {
   return [format %+.1f $value]
 }
 
+# Words of a list as in a sentence: a, b and c
+proc spoken {words} {
+  if {[llength $words] < 2} {
+    return [join $words]
+  }
+  return "[join [lrange $words 0 end-1] {, }] and [lindex $words end]"
+}
+
+# A paragraph broken into lines of at most 120 characters
+proc wrap {text} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 120} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trimleft "$line $word"]
+    }
+  }
+  lappend lines $line
+  return [join $lines \n]
+}
+
+proc optional {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Model QA rows, and the paragraphs that explain them
+proc qa_section {file} {
+  set names {axi_in "AXI inputs" axi_out "AXI outputs, irq" west "west inputs" east "east outputs"
+    north "north input"}
+  set rows {}
+  set tolerance ""
+  foreach row [tsv_rows $file] {
+    lassign $row corner class check ports model flat bare difference credit outside tolerance
+    lappend rows [list $corner [dict get $names $class] $check $ports [format %+.1f $model] [format %+.1f $flat] \
+      [ps $difference] [format %.1f $credit] [format %.1f [expr {max($outside, 0)}]]]
+  }
+  set table [rst_table {Corner Class Check Ports "Model (ps)" "Flat (ps)" "Difference (ps)" "Credit (ps)" \
+    "Outside (ps)"} $rows]
+  set lead [wrap "``make models-qa`` times a small top level (tests/cases/harness_top.v) that holds one block, the\
+    registers of an AXI bridge on its axi_aclk and a register on one port of each other class, with every block\
+    input driven through BUFx4_ASAP7_75t_R. It is timed once with the block as its Liberty models, the late one and\
+    the early one for the min analysis, under the SoC constraints of the Sardoal-DPD integration notes (section\
+    Liberty models), and once flat with the block's netlist, SPEF and own clocks, each corner in a session of its\
+    own. Neither run has derates or uncertainty, because the models are written without them. The flat run reads the\
+    SPEF under the instance and then the block's input port nets once more, rooted at the harness's drivers\
+    (scripts/harness_spef.tcl), because a port net read under the instance starts at the port, and a driver outside\
+    the block would time it without the wire between the pin and the first cell inside. The table gives the worst\
+    slack of each class and check in both runs and their difference."]
+  set rule [wrap "A Liberty model parts the clock paths at its pins, so the timer can't give reconvergence credit\
+    for the clock path that the bridge's axi_aclk shares with the AXI registers inside the block. The credit column\
+    is the largest credit that the flat run gives in the class, and the model may be pessimistic by up to that much.\
+    Beyond it the tolerance is $tolerance ps on either side. The model's checks are scalars taken with no driver at\
+    the port, while the bridge's buffer brings its own transition, which moves the first gate inside, and the model's\
+    output tables count the port's own wire in their load axis, which makes an output slightly early. A port passes\
+    when its model slack lies between the flat slack without the credit and with it, widened by the tolerance, and\
+    the outside column gives how far the worst port lies beyond that range. ``make models-qa-bad`` shows that a model\
+    without one AXI arc fails."]
+  return "Model QA\n--------\n\n$lead\n\n$table\n\n$rule\n"
+}
+
 proc write_document {file tables checks tolerance run} {
   set slack_rows {}
   foreach row [tsv_rows $checks] {
@@ -200,14 +272,17 @@ proc write_document {file tables checks tolerance run} {
       [format %.1f $bare] $note]
   }
 
+  set corners [string toupper [optional ARCS_CORNERS "ss ff"]]
+  set modes [optional ARCS_MODES "func shift"]
+  set model_modes [optional ARCS_MODEL_MODES ""]
+  set axi [optional ARCS_AXI ""]
+  set extended [expr {$corners ne "SS FF" || $modes ne "func shift" || $model_modes ne "" || $axi ne ""}]
+
   set target [expr {[info exists ::env(ARCS_TARGET)] ? $::env(ARCS_TARGET) : "views-doc"}]
   set source [expr {[info exists ::env(ARCS_SOURCE)] ? $::env(ARCS_SOURCE) : "the routed\nblock after the hold ECO"}]
-  set text [subst {.. Generated by make $target (scripts/compare_arcs.tcl) from the views of run $run; do not edit.
 
-Sardoal-DPD hand-off views
-==========================
-
-The hand-off set of ``sardoal_dpd`` is written by ``make views`` from the database that sign-off judged, $source. It
+  if {!$extended} {
+    set intro "The hand-off set of ``sardoal_dpd`` is written by ``make views`` from the database that sign-off judged, $source. It
 holds the GDS, the abstract LEF, the gate netlist, one SPEF, a Liberty port timing model at SS and at FF, the SDC of the
 modes ``func`` and ``shift`` at each of the two corners, and the order of the scan chains.
 
@@ -221,7 +296,62 @@ sardoal_dpd.spef                parasitics of the routed block, the same extract
 sardoal_dpd_ss.lib, _ff.lib     port timing models, each written in a session with that corner alone
 sardoal_dpd_MODE_CORNER.sdc     stand-alone constraints of ``func`` and ``shift`` at SS and FF
 sardoal_dpd_scan_chains.txt     chain, position, register and clock domain of every scan flop
-=============================== ==========================================================================================
+=============================== =========================================================================================="
+    set models ""
+    set closing "The model counts the block's own output wire in its load axis, so at the port's load it is faster than the timer by
+the delay of that wire's load. The AXI4-Lite port has no arcs, because it is timed from clk_div2 and axi_aclk, which
+are generated inside the block. Until the models carry it, the AXI port must be timed with the netlist, the SPEF and the
+SDC."
+  } else {
+    set mode_words [lmap mode $modes { string cat ``$mode`` }]
+    set lowered [string tolower $corners]
+    set extra ""
+    set files [list {sardoal_dpd.gds "routed layout"} {sardoal_dpd.lef "abstract: outline, pins, routing obstructions"} \
+      {sardoal_dpd.v "gate netlist after routing and the hold ECO"} \
+      {sardoal_dpd.spef "parasitics of the routed block, the same extraction that sign-off times at every corner"} \
+      [list "sardoal_dpd_[join $lowered {.lib, _}].lib" \
+        "port timing models of mode ``func``, each written in a session with that corner alone"]]
+    foreach mode $model_modes {
+      append extra ", a model of mode ``$mode`` at each corner"
+      lappend files [list "sardoal_dpd_${mode}_CORNER.lib" "port timing models of mode ``$mode``, one a corner"]
+    }
+    lappend files [list sardoal_dpd_MODE_CORNER.sdc "stand-alone constraints of [spoken $mode_words] at [spoken $corners]"] \
+      {sardoal_dpd_scan_chains.txt "chain, position, register and clock domain of every scan flop"}
+    set intro "[wrap "The hand-off set of ``sardoal_dpd`` is written by ``make views`` from the database that sign-off\
+      judged, [string map {\n { }} $source]. It holds the GDS, the abstract LEF, the gate netlist, one SPEF, a Liberty\
+      port timing model of mode ``func`` at [spoken $corners]$extra, the SDC of the modes [spoken $mode_words] at each\
+      corner, and the order of the scan chains."]\n\n[rst_table {File Contents} $files]"
+    set models ""
+    if {$axi ne ""} {
+      append models \n[wrap "The func models also carry the AXI4-Lite port and irq. OpenSTA's model writer relates a\
+        port only to a clock that is declared on a port of the block, and clk_div2 is declared on the divider gates\
+        inside it, so with the func constraints alone the AXI port gets no arc and axi_aclk gets arcs from itself. Each\
+        func model is therefore written twice in one session, once with the func constraints and once after clk_div2 and\
+        axi_aclk are deleted, when clk_root reaches the AXI registers and the axi_aclk pin through the divider gate. The\
+        AXI and irq pins come from the second model with every arc related to clk_root, and axi_aclk gets one\
+        combinational arc from clk_root that carries the clock to the pin. Before the clocks are deleted the session\
+        requires every register behind the AXI port and irq to be on clk_div2. The SoC declares axi_aclk as a\
+        generated clock on the pin and sets a multicycle path on the AXI port (Sardoal-DPD integration notes, section\
+        Liberty models). The AXI rows below compare the arcs related to clk_root with the timer's view against clk_div2."]\n
+    }
+    foreach mode $model_modes {
+      append models \n[wrap "The models of mode ``$mode`` are written in the same way from the delivered SDC of the mode\
+        without its boundary driver, after axi_aclk is deleted, so every arc is related to the mode's clock and\
+        axi_aclk follows it through a combinational arc."]\n
+    }
+    set closing "The model counts the block's own output wire in its load axis, so at the port's load it is faster than the timer by
+the delay of that wire's load."
+    if {$axi eq ""} {
+      append closing " [wrap "The AXI4-Lite port has no arcs, because it is timed from clk_div2 and axi_aclk, which are\
+        generated inside the block. The AXI port must be timed with the netlist, the SPEF and the SDC."]"
+    }
+  }
+  set text [subst {.. Generated by make $target (scripts/compare_arcs.tcl) from the views of run $run; do not edit.
+
+Sardoal-DPD hand-off views
+==========================
+
+$intro
 
 Constraints
 -----------
@@ -259,18 +389,18 @@ setup or hold margin of its worst register against the clock's edge at the clock
 delay from that edge to the port at the SDC's load of 5 fF, read from the model's table. Uncertainty is left out of
 both. The model is written without the derates of the SDC, so the timer figures are given with the derates, as sign-off
 times them, and without. The difference is the model's value less the derated timer figure.
-
+$models
 [rst_table {Corner Arc Edge "Liberty (ps)" "Timer (ps)" "Difference (ps)" "Timer, no derates (ps)" Note} $arc_rows]
 
-The model counts the block's own output wire in its load axis, so at the port's load it is faster than the timer by
-the delay of that wire's load. The AXI4-Lite port has no arcs, because it is timed from clk_div2 and axi_aclk, which
-are generated inside the block. Until the models carry it, the AXI port must be timed with the netlist, the SPEF and the
-SDC.
+$closing
 }]
   if {$estimates} {
     append text "\nRows marked estimate pass through an SRAM macro, whose Liberty is typical only, so they are estimates.\n"
   } else {
     append text "\nNone of these paths passes through an SRAM macro. Paths that do are estimates, since the macros' Liberty is\ntypical only.\n"
+  }
+  if {[optional ARCS_QA ""] ne ""} {
+    append text \n[qa_section [setting ARCS_QA]]
   }
   set channel [open $file w]
   puts -nonewline $channel $text
@@ -317,7 +447,7 @@ proc port_load {lines port} {
 
 set rows {}
 foreach arc $arcs {
-  lassign $arc port edge check clock expect
+  lassign $arc port edge check clock timer_clock expect
   set load ""
   if {$check eq "output" && [set load [port_load $sdc_lines $port]] eq ""} {
     puts "FAIL $corner $port: no set_load in $sdc_file"
@@ -332,26 +462,26 @@ foreach arc $arcs {
   }
   if {$model eq ""} {
     puts "INFO $corner $port $check $clock: no arc in the model"
-    lappend rows [list $corner $port $edge $check $clock {} {} 0 $load]
+    lappend rows [list $corner $port $edge $check $clock {} {} 0 $load $timer_clock]
     continue
   }
-  set timed [timer_value $port $check $clock]
+  set timed [timer_value $port $check $timer_clock]
   if {![llength $timed]} {
     puts "FAIL $corner $port $check $clock: the timer finds no path"
     incr failures
     continue
   }
-  lappend rows [list $corner $port $edge $check $clock $model {*}$timed $load]
+  lappend rows [list $corner $port $edge $check $clock $model {*}$timed $load $timer_clock]
 }
 
 # The model is written without derates, so the same arcs are timed again without them.
 unset_timing_derate
 set channel [open [setting ARCS_OUT] w]
 foreach row $rows {
-  lassign $row corner port edge check clock model timed macro load
+  lassign $row corner port edge check clock model timed macro load timer_clock
   set bare ""
   if {$model ne ""} {
-    set bare [lindex [timer_value $port $check $clock] 0]
+    set bare [lindex [timer_value $port $check $timer_clock] 0]
     puts [format "INFO %s %s %s %s: model %.1f ps, timer %.1f ps, timer without derates %.1f ps%s" \
       $corner $port $check $clock $model $timed $bare [expr {$macro ? " (through a macro)" : ""}]]
   }

@@ -11,12 +11,8 @@ synth = "build/flow/results/asap7/sardoal_dpd/swap_irq/1_2_yosys.v"
 odb = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.odb"
 gds = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.gds"
 
-# Against release 1.1's final database, which release 1.2 keeps unchanged
-[frozen]
-start = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "release 1.2 adds a timed mode and hand-off views and changes no cell or wire"
+# No [frozen] table: the database is release 1.1's own file, and sign-off refuses a start that is
+# the final layout itself ("frozen.start is the final layout itself").
 
 # Scan capture, every register on clk_scan, with the limits of scan shift (Sardoal-DPD
 # specification, section Levels and modes)
@@ -32,26 +28,10 @@ modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Targets: no cell or net touched, release 1.1's figures (runs/signoff.csv as recorded by clean2)
-# held in func and shift at every corner, and capture met at every corner.
+# Targets: release 1.1's figures (runs/signoff.csv as recorded by clean2) held in func and shift at
+# every corner, and capture met at every corner.
 # Slacks and bench figures may not get worse, areas and the outline not grow; power, wire length,
 # cell area and cell counts stay within the record's 2%.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.036344
