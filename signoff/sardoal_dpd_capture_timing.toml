@@ -28,8 +28,8 @@ modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Targets: release 1.1's figures (runs/signoff.csv as recorded by clean2) held in func and shift at
-# every corner, and capture met at every corner.
+# Targets: release 1.1's figures (its sign-off report in clean3) held in func and shift at every
+# corner, and capture met at every corner.
 # Slacks and bench figures may not get worse, areas and the outline not grow; power, wire length,
 # cell area and cell counts stay within the record's 2%.
 [[goal]]
@@ -38,19 +38,19 @@ min = 0.036344
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.233113
+min = 0.233082
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.281317
+min = 0.28132
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.032108
+min = 0.032093
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.021914
+min = 0.021898
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -58,15 +58,27 @@ min = 0.007522
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.034963
+min = 0.035001
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.021893
+min = 0.021898
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.010149
+min = 0.010115
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 5.164041
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 5.343913
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 5.43677
 
 [[goal]]
 figure = "setup_slack_capture_SS_ns"
