@@ -282,16 +282,17 @@ proc write_document {file tables checks tolerance run} {
   set source [expr {[info exists ::env(ARCS_SOURCE)] ? $::env(ARCS_SOURCE) : "the routed\nblock after the hold ECO"}]
 
   if {!$extended} {
-    set intro "The hand-off set of ``sardoal_dpd`` is written by ``make views`` from the database that sign-off judged, $source. It
-holds the GDS, the abstract LEF, the gate netlist, one SPEF, a Liberty port timing model at SS and at FF, the SDC of the
-modes ``func`` and ``shift`` at each of the two corners, and the order of the scan chains.
+    set intro "[wrap "The hand-off set of ``sardoal_dpd`` is written by ``make views`` from the database that sign-off\
+      judged, [string map {\n { }} $source]. It holds the GDS, the abstract LEF, the gate netlist, one SPEF, a Liberty port\
+      timing model at SS and at FF, the SDC of the modes ``func`` and ``shift`` at each of the two corners, and the order of\
+      the scan chains."]
 
 =============================== ==========================================================================================
 File                            Contents
 =============================== ==========================================================================================
 sardoal_dpd.gds                 routed layout
 sardoal_dpd.lef                 abstract: outline, pins, routing obstructions
-sardoal_dpd.v                   gate netlist after routing and the hold ECO
+sardoal_dpd.v                   gate netlist of that database, with the scan chains stitched
 sardoal_dpd.spef                parasitics of the routed block, the same extraction that sign-off times at every corner
 sardoal_dpd_ss.lib, _ff.lib     port timing models, each written in a session with that corner alone
 sardoal_dpd_MODE_CORNER.sdc     stand-alone constraints of ``func`` and ``shift`` at SS and FF
@@ -307,7 +308,7 @@ SDC."
     set lowered [string tolower $corners]
     set extra ""
     set files [list {sardoal_dpd.gds "routed layout"} {sardoal_dpd.lef "abstract: outline, pins, routing obstructions"} \
-      {sardoal_dpd.v "gate netlist after routing and the hold ECO"} \
+      {sardoal_dpd.v "gate netlist of that database, with the scan chains stitched"} \
       {sardoal_dpd.spef "parasitics of the routed block, the same extraction that sign-off times at every corner"} \
       [list "sardoal_dpd_[join $lowered {.lib, _}].lib" \
         "port timing models of mode ``func``, each written in a session with that corner alone"]]
