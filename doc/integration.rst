@@ -285,3 +285,169 @@ The views of release 1.1 are written by ``make swap-handoff`` from the ECO's dat
 the same files and limits as above. Their Liberty arcs and the crossing table are in the release 1.1 hand-off documents
 (doc/release_1_1/views.rst and doc/release_1_1/crossings.rst).
 
+Release 1.2
+-----------
+
+Release 1.2 times scan capture and adds port models that a SoC timer can use. The layout is release 1.1's, cell for
+cell and wire for wire, because capture met setup and hold at every corner on that database without a change (run record
+capture1). The netlist, SPEF, GDS, LEF and scan chain file of release 1.1 therefore serve release 1.2
+unchanged, and only the timing views and the constraints are new.
+
+Scan capture
+~~~~~~~~~~~~
+
+A stuck-at pattern is loaded by shift, captured with one clk_scan edge, and unloaded by the next shift. Mode
+``capture`` (Sardoal-DPD specification, section Levels and modes) times the capture edge with every register on
+clk_scan. The test program must keep to the protocol that the mode is timed for:
+
+- Hold scan_mode = 1 for the whole test, shift and capture alike, and keep rst_n and obs_rst_n at 1 (released).
+- Hold clk_root and clk_obs low. Neither mode ``shift`` nor mode ``capture`` times any clock but clk_scan.
+- Shift with scan_en = 1 as above. Set scan_en = 0 while clk_scan is low, at least one full clk_scan period before the
+  capture edge, and set it back to 1 at least one period before the first unload edge. scan_en is held by case analysis
+  in both scan modes, so its own distribution delay is not timed.
+- Apply the primary inputs of the pattern with 40% of the clk_scan period outside the block, as in shift, and strobe
+  the outputs before the next rising edge.
+- Give one rising edge of clk_scan at 100 MHz for the capture.
+
+In capture the paths that are crossings in ``func`` (clk_obs to the clk_div2 read side of the observation FIFO and
+back, clk_div4 to clk_root, clk_root to clk_div2) are timed inside clk_scan like any other. Under clk_scan the func
+trees reach their registers as below, from the clk_scan pin, with the late derate, on release 1.1's database with
+sign-off's extraction (``make cap-analysis``, run clean3). The clk_div2 registers are clocked 10.5 ps (SS) and 11.9 ps
+(FF) after the clk_obs registers on average, and every crossing class meets hold with at least 11.9 ps at FF.
+
+========  ========  ===============================  ===============================
+Tree      Sinks     SS min / mean / max (ps)         FF min / mean / max (ps)
+========  ========  ===============================  ===============================
+clk_root  3,078     326.4 / 335.3 / 359.3            183.7 / 192.6 / 209.0
+clk_div2  1,238     336.5 / 349.0 / 372.1            200.5 / 212.2 / 229.7
+clk_div4  3,716     317.1 / 366.1 / 377.5            185.1 / 221.2 / 233.1
+clk_obs   290       336.3 / 338.5 / 340.3            198.5 / 200.3 / 202.2
+========  ========  ===============================  ===============================
+
+The stand-alone capture constraints are ``sardoal_dpd_capture_CORNER.sdc`` among the release 1.2 views, at SS, TT and FF.
+Mode ``capture`` has no Liberty model, so a SoC that times its own paths to the block in capture uses the netlist, the
+SPEF and that SDC.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Release 1.2 delivers a Liberty model of ``sardoal_dpd`` in mode ``func`` at SS, TT and FF, each with an early companion
+for the timer's min analysis, and a model of mode ``shift`` at each corner. Every model is written by OpenSTA's
+``write_timing_model`` from the delivered SDC of its mode and corner, in a session with that corner alone, without the
+boundary driver, the derates and the uncertainty of the SDC. The SoC's timer adds its own driver, derates and
+uncertainty.
+
+=================================== ======= ===================================================================
+File                                Mode    Use
+=================================== ======= ===================================================================
+sardoal_dpd_ss.lib, _tt.lib,        func    the block in the SoC's mission-mode timing, read as the library
+_ff.lib                                     of the corner
+sardoal_dpd_ss_early.lib,           func    the same model with the early clock-to-output of every output and
+_tt_early.lib, _ff_early.lib                of axi_aclk, read with ``read_liberty -min`` beside the one above
+sardoal_dpd_shift_ss.lib, _tt.lib,  shift   the block in the SoC's scan shift timing, every data port on
+_ff.lib                                     clk_scan
+=================================== ======= ===================================================================
+
+Mode ``capture`` has no Liberty model. Its stand-alone SDC (``sardoal_dpd_capture_CORNER.sdc``) times the block with the
+netlist and the SPEF, and a SoC that needs its own paths to the block timed in capture does the same.
+
+Each model carries the case analysis of its mode. The func model assumes scan_mode = 0 and scan_en = 0, the shift model
+scan_mode = 1, scan_en = 1 and both resets released, so each must be used only in the SoC mode that holds those values.
+In mode ``func`` the scan ports of chains 0 to 3 have no arcs, since their registers are on clk_div2 and clk_div4.
+
+One corner a session
+^^^^^^^^^^^^^^^^^^^^
+
+A SoC session reads the models of one corner only, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty sardoal_dpd_ss.lib
+   read_liberty -min sardoal_dpd_ss_early.lib
+
+With the models of several corners in one session, a generated clock's latency mixes them and every view gets the slow
+clock-to-output, which hides hold misses at the top.
+
+The model writer keeps only the late delay from a clock to an output. Read alone, the late model makes the block's
+outputs change later than they do, and hold at the SoC registers that capture them reads too good, by 16 to 60 ps at SS
+depending on the port (24 ps on dac_out_data[0], 52 ps on irq). The early model holds the same arcs with each output's
+clock-to-output tables moved by its earliest arrival less its latest, both measured in the session that wrote the model,
+and ``read_liberty -min`` makes the timer use it for hold. The models of releases 1.0 and 1.1 have no early companion,
+so hold at the SoC registers behind their outputs must be timed with the netlist and the SPEF.
+
+The model's setup and hold checks at the inputs are taken with no transition at the port. A SoC driver's transition
+makes the first cell inside slower, by about a third of the transition. With BUFx4_ASAP7_75t_R, the driver that the
+port budgets assume, the transition at a block input is 16 to 32 ps at SS, so the model reads setup at the inputs up to
+about 10 ps better and hold up to about 10 ps worse than the netlist does. A weaker driver moves the first cell further.
+The output tables count the port's own wire in their load axis, which makes an output up to 10 ps early at SS when it
+drives 5 fF (axi_rdata[0]), and less on a short wire.
+
+The AXI4-Lite port
+^^^^^^^^^^^^^^^^^^
+
+The AXI4-Lite port and irq are registered on clk_div2 inside the block, and axi_aclk is clk_div2 forwarded through the
+free-running divider gate. OpenSTA's model writer relates a port only to a clock that is declared on a port of the
+block. With the func constraints as they are, clk_div2 is declared on the divider gates, so the AXI port gets no arc and
+axi_aclk gets arcs related to itself, which mean nothing. The models of releases 1.0 and 1.1 carry those arcs and must
+not be used to time the AXI port. Release 1.2 writes each func model a second time in the same session, after clk_div2
+and axi_aclk are deleted, so that clk_root reaches the AXI registers and the axi_aclk pin through the divider gate, and
+takes the AXI and irq pins from that model.
+
+Every AXI and irq arc of the func model is therefore related to clk_root but stands for clk_div2, and axi_aclk has one
+combinational arc from clk_root, which carries the clock to the pin with its delay through the block. Before it deletes
+the clocks, the session checks that every register behind the AXI port and irq is on clk_div2, and it stops if one is
+not. axi_bresp[0] and axi_rresp[0] are tied low, since the port answers only OKAY or SLVERR, and have no arcs.
+
+The division is not in the model, so the SoC declares it. For an instance ``u_dpd``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name axi_aclk -source [get_pins u_dpd/clk_root] -master_clock clk_root \
+     -edges {1 2 5} [get_pins u_dpd/axi_aclk]
+   set axi_inputs [get_pins -filter "direction == input" u_dpd/axi_*]
+   set axi_outputs [concat [get_pins -filter "direction == output" \
+     {u_dpd/axi_a*ready u_dpd/axi_w* u_dpd/axi_b* u_dpd/axi_r*}] [get_pins u_dpd/irq]]
+   set_multicycle_path 2 -setup -end -from [get_clocks axi_aclk] -to $axi_inputs
+   set_multicycle_path 1 -hold -end -from [get_clocks axi_aclk] -to $axi_inputs
+   set_multicycle_path 2 -setup -start -from [get_clocks clk_root] -through $axi_outputs -to [get_clocks axi_aclk]
+   set_multicycle_path 1 -hold -start -from [get_clocks clk_root] -through $axi_outputs -to [get_clocks axi_aclk]
+
+``-edges {1 2 5}`` gives axi_aclk the block's own waveform, high for 470.6 ps of its 1,882.353 ps period, which a
+``-divide_by 2`` clock would not. With two copies of the block, each instance gets its own generated clock (for example
+axi_aclk_0 and axi_aclk_1) and its own four multicycle paths. The bridge's uncertainty on axi_aclk is the block's,
+56.47 ps for setup and 8 ps for hold.
+
+The multicycle paths restate the relation that the block's own constraints time. Take a write data bit that the bridge
+launches at the axi_aclk edge at 0 ps. The block's register on clk_div2 takes it at the next clk_div2 edge, 1,882 ps
+later. The model's setup arc is against clk_root, so without the multicycle path the timer would check it at the next
+clk_root edge, 941 ps, half the time that the port has. A setup multiplier of 2 counted on the capturing clock moves the
+check to 1,882 ps, and a hold multiplier of 1 on the same side brings the hold check back to the launching edge at 0 ps.
+In the other direction the model lets every clk_root edge launch an output, but only the edges where axi_aclk rises do.
+A setup multiplier of 2 counted on the launching clock checks the output launched at 0 ps against the bridge's capture at
+1,882 ps, and the hold multiplier of 1 checks the launch at 1,882 ps against the same capture. The model QA below times
+these constraints against the flat block with its own clocks.
+
+A Liberty model parts the clock paths at its pins, so the timer can't give reconvergence credit for the clock path that
+the bridge's axi_aclk shares with the AXI registers, from clk_root through the clock multiplexer and the divider gate.
+The AXI checks are therefore pessimistic by up to that credit, 15.3 ps at SS, 10.5 ps at TT and 7.9 ps at FF.
+
+Mode shift
+^^^^^^^^^^
+
+In mode ``shift`` every register shifts on clk_scan, and the shift model relates every data port to clk_scan, scan_in
+and scan_out among them. axi_aclk carries clk_scan through the open divider gate and has one combinational arc from
+clk_scan, so a SoC that runs its bridge in shift mode sees axi_aclk follow clk_scan with the block's delay. The shift model
+is written from the delivered shift SDC without its boundary driver and after its generated clock on axi_aclk is deleted,
+for the same reason as in mode ``func``. It has no early companion, so hold at a SoC register that captures scan_out
+must be timed with the netlist and the SPEF.
+
+Model QA
+^^^^^^^^
+
+``make models-qa`` times a small top level that holds one block, the registers of an AXI bridge on its axi_aclk and a
+register on one port of each other class, with every block input driven through BUFx4_ASAP7_75t_R. It is timed once
+with the block as its models and the constraints above, and once flat with the block's netlist, SPEF and own clocks,
+each corner in a session of its own, and neither run has derates or uncertainty. A port passes when its model slack lies
+between the flat slack without reconvergence credit and the flat slack with it, widened by 10 ps on each side for the
+input transition and the output wire. The table of the comparison at SS, TT and FF is in the release 1.2 hand-off document
+(doc/release_1_2/views.rst).

@@ -16,6 +16,23 @@ sardoal_dpd,setup_slack_ns,0.03569
 sardoal_dpd,synth_cells,108190
 sardoal_dpd,timed_endpoints,34599
 sardoal_dpd,wire_length_um,513237
+sardoal_dpd_capture_timing,bench_engine_cycles_per_row,224
+sardoal_dpd_capture_timing,bench_forward_latency_cycles,13
+sardoal_dpd_capture_timing,bench_passthrough_latency_cycles,2
+sardoal_dpd_capture_timing,bench_tx_samples_per_cycle,1
+sardoal_dpd_capture_timing,cell_area_um2,13642.8
+sardoal_dpd_capture_timing,core_area_um2,29594
+sardoal_dpd_capture_timing,die_area_um2,31120.1
+sardoal_dpd_capture_timing,excepted_endpoints,164
+sardoal_dpd_capture_timing,exceptions,14
+sardoal_dpd_capture_timing,hold_slack_ns,0.007522
+sardoal_dpd_capture_timing,max_delays_ns,0.941
+sardoal_dpd_capture_timing,period_ns,0.941176
+sardoal_dpd_capture_timing,power_mw,49.5748
+sardoal_dpd_capture_timing,setup_slack_ns,0.036344
+sardoal_dpd_capture_timing,synth_cells,108288
+sardoal_dpd_capture_timing,timed_endpoints,51910
+sardoal_dpd_capture_timing,wire_length_um,513556
 sardoal_dpd_swap_irq,bench_engine_cycles_per_row,224
 sardoal_dpd_swap_irq,bench_forward_latency_cycles,13
 sardoal_dpd_swap_irq,bench_passthrough_latency_cycles,2
