@@ -369,7 +369,7 @@ With the models of several corners in one session, a generated clock's latency m
 clock-to-output, which hides hold misses at the top.
 
 The model writer keeps only the late delay from a clock to an output. Read alone, the late model makes the block's
-outputs change later than they do, and hold at the SoC registers that capture them reads too good, by 16 to 60 ps at SS
+outputs change later than they do, and hold at the SoC registers that capture them reads too good, by 16 to 60 ps at SS on release 1.0's database
 depending on the port (24 ps on dac_out_data[0], 52 ps on irq). The early model holds the same arcs with each output's
 clock-to-output tables moved by its earliest arrival less its latest, both measured in the session that wrote the model,
 and ``read_liberty -min`` makes the timer use it for hold. The models of releases 1.0 and 1.1 have no early companion,
@@ -429,7 +429,8 @@ these constraints against the flat block with its own clocks.
 
 A Liberty model parts the clock paths at its pins, so the timer can't give reconvergence credit for the clock path that
 the bridge's axi_aclk shares with the AXI registers, from clk_root through the clock multiplexer and the divider gate.
-The AXI checks are therefore pessimistic by up to that credit, 15.3 ps at SS, 10.5 ps at TT and 7.9 ps at FF.
+The AXI checks are therefore pessimistic by up to that credit, 15.4 ps at SS, 10.5 ps at TT and 7.9 ps at FF
+(release 1.2, run clean3).
 
 Mode shift
 ^^^^^^^^^^

@@ -9,25 +9,30 @@ something is in this folder, and runs/signoff.csv holds the figures of the last 
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 Run        RTL               Stage reached               WNS (ps)   TNS (ps)     Hold (ps)   Overflow  DRC   Cell area (um2)
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
-trial2     fba4c9c           global placement, stopped   -160       -906         -13         n/a       n/a   14,612
-           (engine shared    at detailed placement
-           CORDIC)           (DPL-0033)
+trial2     fba4c9c (engine   global placement, stopped   -160       -906         -13         n/a       n/a   14,612
+           shared CORDIC)    at detailed placement
+                             (DPL-0033)
 trial3     2fb9dda           detailed placement          +79        0            -15         n/a       n/a   15,377 with
-                                                                                                               macros
-trial4     2fb9dda           detailed placement          +154       0            -11         n/a       n/a   15,377 with
-                             (VT recovery)                                                                     macros
-full1      2fb9dda           GDS, full sign-off          +39.9      0            -71.9       0         0     13,519 cells,
-                             (own clock scripts)                      (shift                           2,468 macros
-                                                                      SS)
-eco1       2fb9dda           hold ECO on full1, GDS,     +38.5       0            +9.6        0         0     13,571 cells,
-                             full sign-off (OPEN: rtl)                            (func FF)                    2,468 macros
-clean1     c793aae           make signoff from a clean   +35.7      0            +0.6        0         0     13,639 cells,
-                             checkout: GDS, hold ECO,                              (func FF)                    2,468 macros
+                                                                                                             macros
+trial4     2fb9dda           detailed placement (VT      +154       0            -11         n/a       n/a   15,377 with
+                             recovery)                                                                       macros
+full1      2fb9dda           GDS, full sign-off (own     +39.9      0            -71.9       0         0     13,519 cells,
+                             clock scripts)                                      (shift SS)                  2,468 macros
+eco1       2fb9dda           hold ECO on full1, GDS,     +38.5      0            +9.6 (func  0         0     13,571 cells,
+                             full sign-off (OPEN: rtl)                           FF)                         2,468 macros
+clean1     c793aae           make signoff from a clean   +35.7      0            +0.6 (func  0         0     13,639 cells,
+                             checkout: GDS, hold ECO,                            FF)                         2,468 macros
                              full sign-off
-clean2     c793aae +         make signoff: release 1.0   +36.3      0            +7.5        0         0     13,643 cells,
-           eco/swap_irq      again, then the swap_irq                 (func FF)                    2,468 macros
+clean2     c793aae +         make signoff: release 1.0   +36.3      0            +7.5 (func  0         0     13,643 cells,
+           eco/swap_irq      again, then the swap_irq                            FF)                         2,468 macros
            patch             ECO and its sign-off
+clean3     c793aae +         make signoff on a new       +36.3      0            +7.5 (func  0         0     13,643 cells,
+           eco/swap_irq      machine: releases 1.0 and                           FF)                         2,468 macros
+           patch             1.1 again; then release
+                             1.2 (mode capture, no
+                             layout change) and its
+                             sign-off
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst`` and ``clean2.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis) and ``clean3.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

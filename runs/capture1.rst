@@ -53,6 +53,10 @@ inputs to registers    635         +35.8         +28.6         +15.1 (23)       
 registers to outputs   338         +85.7         +58.3         +36.8                      ports
 =====================  ==========  ============  ============  =========================  =============
 
+At TT and FF the worst hold equals sign-off's figure for the capture mode of release 1.2 (+21.9 and +10.1 ps, run
+clean3). At SS the analysis reads +32.3 ps on a clk_root path, 2.7 ps below sign-off's +35.0 ps. The difference was not
+traced to its cause.
+
 Insertion delay of each func tree under clk_scan, late, from the clk_scan pin:
 
 ========  ======  ===============================  ===============================

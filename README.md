@@ -60,8 +60,11 @@ Open, each listed in `signoff/pending` or in `runs/`:
   logic behind `fit_due` plus the wire down from the engine
 - the cell count is about twice the plan's 48,000-cell estimate (doc/design_review.rst, DR-18), and the engine takes
   224 cycles a row against the plan's budget of 200 (inside the limit of 240)
-- the scan capture mode (scan_mode 1, scan_en 0) is timed by neither mode, and no TT views are delivered
-- the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time
+- the scan capture mode (scan_mode 1, scan_en 0) is timed by neither mode, and no TT views are delivered; release 1.2
+  times capture and delivers TT views
+- the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time, and keep only the
+  late clock-to-output, so hold at SoC registers behind the outputs reads 16 to 60 ps too good at SS; release 1.2's
+  models correct both
 
 ## Hand-off
 
@@ -126,11 +129,63 @@ the same netlist and figures (`SIGNOFF PASS sardoal_dpd: 28 passed`) and then ra
 checks (8 of 8) and the hand-off (6 of 6) passing on both databases. The figures in the table are clean2's (equal to
 swap1's but for the wire length, 513,556 um). Release 1.1 is the commit that records clean2 (tag `v1.1`).
 
-Open: `signoff run --release` and CI were not run on the release 1.1 commit. The release 1.1 views document still
-carries the older wording (the views "after the hold ECO"); `make swap-handoff` at `dfe1662` or later writes the
-corrected text. One clk_div2 leaf now drives 23
-sinks, two more than the tree builder made (slew and skew checks pass). The views of release 1.1 have the same limits
-as those of release 1.0.
+Since then, run clean3 (runs/clean3.rst) rebuilt release 1.1 from a clean checkout of `d652ef8` on a new machine with
+the same recorded figures (`SIGNOFF PASS sardoal_dpd_swap_irq: 30 passed`, record compared), rewrote its views document
+with the corrected wording, and ran `signoff run --release` on its build (section Release 1.2). One clk_div2 leaf now
+drives 23 sinks, two more than the tree builder made (slew and skew checks pass). The views of release 1.1 have the
+same limits as those of release 1.0.
+
+## Release 1.2: scan capture timed, port models for integration
+
+Release 1.2 adds the scan capture mode `capture` (scan_mode 1, scan_en 0, clk_scan at 100 MHz, resets held released;
+doc/specification.rst, section Levels and modes) with its constraints, flow/sdc/capture.sdc, and hand-off views that a
+SoC can time against. Its configuration, `signoff/sardoal_dpd_capture_timing.toml`, includes the same locked limits,
+adds the capture entries of the specification (the uncertainty and port budgets of shift), times `func`, `shift` and
+`capture` at SS, TT and FF, and holds release 1.1's figures as goals.
+
+Before anything was changed, capture was timed on release 1.1's routed database with sign-off's extraction
+(`make cap-analysis`, runs/capture1.rst). Every class of path meets setup and hold at every corner, the crossings of
+`func` included (clk_obs to clk_div2 +11.9 ps at FF, the thinnest), so release 1.2 changes no cell and no wire and its
+database is release 1.1's file. For that reason the configuration has no `[frozen]` table: sign-off refuses a start
+that is the final layout itself.
+
+| Figure | Release 1.1 | Release 1.2 (clean3) |
+|---|---|---|
+| Setup capture SS / TT / FF | not timed | +5,164.0 / +5,343.9 / +5,436.8 ps |
+| Hold capture SS / TT / FF | not timed | +35.0 / +21.9 / +10.1 ps |
+| Setup func SS / TT / FF, hold func, hold shift | +36.3 / +233.1 / +281.3; +32.1 / +21.9 / +7.5; +35.0 / +21.9 / +10.1 ps | unchanged (same database) |
+| Insertion under clk_scan, mean, FF (root, div2, div4, obs) | not reported | 192.6, 212.2, 221.2, 200.3 ps (`clock-check-scan`, `cap-analysis`) |
+| Liberty models | SS, FF; func only; no AXI4-Lite arcs; late clock-to-output only | SS, TT, FF; func with AXI4-Lite and irq arcs and an early companion; shift |
+| Stand-alone SDC | func, shift at SS, FF | func, shift, capture at SS, TT, FF |
+| Model QA against flat timing | none | 30 comparisons (AXI inputs, AXI outputs and irq, west, east, north; setup and hold; SS, TT, FF) within 10 ps of the flat range; the model without one AXI arc is refused (`models-qa-bad`) |
+
+The hand-off of release 1.2 is `make cap-handoff` (build/views_capture_timing, doc/release_1_2/views.rst), and the
+integration notes (doc/integration.rst, section Release 1.2) give the capture protocol and how to use each model.
+The models of releases 1.0 and 1.1 have two faults that the model QA found: the AXI4-Lite pins have no arcs and
+axi_aclk has arcs related to itself, and with only the late clock-to-output, hold at SoC registers behind the block's
+outputs reads 16 to 60 ps too good at SS. Release 1.2's models replace them.
+
+Signed off in clean3 (runs/clean3.rst): after `make signoff` rebuilt releases 1.0 and 1.1 from a clean checkout of
+`d652ef8`, `make cap-stage` at `475a0bb` ran on the same build: `SIGNOFF PASS sardoal_dpd_capture_timing: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record` (39 of 39 goals), our own checks 10 of 10 (with
+`clock-check-scan` and its bad input), the hand-off 6 of 6 (every delivered SDC equal to sign-off's slack within 1 ps
+in all three modes at SS, TT and FF, the model QA and its bad model) and the capture analysis. The figures in this
+section come from that run. On the same build, `signoff run --release` ended
+`SIGNOFF PASS sardoal_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for release 1.0,
+`SIGNOFF PASS sardoal_dpd_swap_irq: 30 passed; not applicable: antenna, rebuilt, levels, faults` for release 1.1, and
+RELEASE12 for release 1.2.
+
+Open:
+- `models_axi_clock` in signoff/pending: the model writer can't relate ports to a clock generated inside the block, so
+  the AXI4-Lite and irq arcs are related to clk_root and the SoC declares axi_aclk and two multicycle paths (integration
+  notes, section The AXI4-Lite port). The models are pessimistic there by up to the reconvergence credit that a model
+  can't carry (15.4 ps at SS).
+- `make signoff` from a clean checkout of the release 1.2 commit has not been run: releases 1.0 and 1.1 were rebuilt
+  from a clean checkout of `d652ef8` (run clean3), and the release 1.2 stage (`make cap-stage`) ran on that build at a
+  later commit. Files of the 1.0 and 1.1 stages did not change between the two, but the single run is still owed.
+- scan_en is held by case analysis in both scan modes, so its own distribution is not timed; the capture protocol
+  asks for one clk_scan period around each change.
+- No Liberty model of mode capture (the harness doesn't need one), and the shift models have no early companion.
 
 ## Build
 
@@ -142,13 +197,14 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
-| `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
+| `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
 | `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
 | `make eco` | the hold ECO on the routed database, as flow variant `eco` |
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
+| `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
