@@ -61,7 +61,15 @@ timing scripts do, where sign-off reads its own list, so it errs on the safe sid
 Release runs
 ------------
 
-RELEASES
+``signoff run CONFIG --release`` on the same build, each with its own --out, compared every figure with
+runs/signoff.csv and ended:
+
+- release 1.0: ``SIGNOFF PASS sardoal_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+- release 1.1: ``SIGNOFF PASS sardoal_dpd_swap_irq: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+- release 1.2: ``SIGNOFF PASS sardoal_dpd_capture_timing: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``, with the row ``models_axi_clock`` in signoff/pending, whose key is the project's own
+
+There is no picture of ECO cells, since release 1.2 adds none; the layout is release 1.1's (runs/eco_fence_swap1.png).
 
 Not run
 -------

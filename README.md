@@ -173,7 +173,9 @@ in all three modes at SS, TT and FF, the model QA and its bad model) and the cap
 section come from that run. On the same build, `signoff run --release` ended
 `SIGNOFF PASS sardoal_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for release 1.0,
 `SIGNOFF PASS sardoal_dpd_swap_irq: 30 passed; not applicable: antenna, rebuilt, levels, faults` for release 1.1, and
-RELEASE12 for release 1.2.
+`SIGNOFF PASS sardoal_dpd_capture_timing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+for release 1.2, each with the record compared against runs/signoff.csv. Release 1.2 is the commit that records
+clean3 (tag `v1.2`).
 
 Open:
 - `models_axi_clock` in signoff/pending: the model writer can't relate ports to a clock generated inside the block, so
