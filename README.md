@@ -154,7 +154,7 @@ that is the final layout itself.
 | Setup capture SS / TT / FF | not timed | +5,164.0 / +5,343.9 / +5,436.8 ps |
 | Hold capture SS / TT / FF | not timed | +35.0 / +21.9 / +10.1 ps |
 | Setup func SS / TT / FF, hold func, hold shift | +36.3 / +233.1 / +281.3; +32.1 / +21.9 / +7.5; +35.0 / +21.9 / +10.1 ps | unchanged (same database) |
-| Insertion under clk_scan, mean, FF (root, div2, div4, obs) | not reported | 192.6, 212.2, 221.2, 200.3 ps (`clock-check-scan`, `cap-analysis`) |
+| Insertion under clk_scan, mean, FF (root, div2, div4, obs) | not reported | 192.6, 212.2, 221.2, 200.3 ps (`cap-analysis`; `clock-check-scan` reports the same trees) |
 | Liberty models | SS, FF; func only; no AXI4-Lite arcs; late clock-to-output only | SS, TT, FF; func with AXI4-Lite and irq arcs and an early companion; shift |
 | Stand-alone SDC | func, shift at SS, FF | func, shift, capture at SS, TT, FF |
 | Model QA against flat timing | none | 30 comparisons (AXI inputs, AXI outputs and irq, west, east, north; setup and hold; SS, TT, FF) within 10 ps of the flat range; the model without one AXI arc is refused (`models-qa-bad`) |
@@ -163,7 +163,7 @@ The hand-off of release 1.2 is `make cap-handoff` (build/views_capture_timing, d
 integration notes (doc/integration.rst, section Release 1.2) give the capture protocol and how to use each model.
 The models of releases 1.0 and 1.1 have two faults that the model QA found: the AXI4-Lite pins have no arcs and
 axi_aclk has arcs related to itself, and with only the late clock-to-output, hold at SoC registers behind the block's
-outputs reads 16 to 60 ps too good at SS. Release 1.2's models replace them.
+outputs reads 16 to 60 ps too good at SS (measured on release 1.0's database). Release 1.2's models replace them.
 
 Signed off in clean3 (runs/clean3.rst): after `make signoff` rebuilt releases 1.0 and 1.1 from a clean checkout of
 `d652ef8`, `make cap-stage` at `475a0bb` ran on the same build: `SIGNOFF PASS sardoal_dpd_capture_timing: 28 passed;
