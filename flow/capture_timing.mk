@@ -18,7 +18,7 @@ CAP_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 cap_lib = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(CAP_LIBERTY)/$(notdir $(file)),$(file)))
 cap_libs = $(call cap_lib,$(call check_libs,$(1)))
 
-.PHONY: cap-liberty cap-analysis
+.PHONY: cap-liberty cap-analysis cap-analysis-bad cap-analysis-one
 
 cap-liberty:
 	@mkdir -p $(CAP_LIBERTY)
@@ -29,10 +29,12 @@ cap-liberty:
 
 # Capture-mode paths at SS, TT and FF on one database, each corner in a session of its own, with
 # the insertion delay of every func tree under clk_scan and the hold and setup endpoints below
-# 20 ps by the trees at their two ends. By default the database is release 1.1's, with its
-# sign-off's extraction.
-CAP_ANALYSIS_ODB ?= $(SWAP_RESULTS)/6_final.odb
+# 20 ps by the trees at their two ends, then the bad input that the analysis must refuse
+# (cap-analysis-bad). By default the database is release 1.1's as its sign-off
+# exported it, with that sign-off's extraction: the export names every net as the extraction does,
+# where the flow's file escapes a '/' inside a flat name (the passthrough clock trees).
 CAP_ANALYSIS_SIGNOFF ?= $(BUILD)/signoff/swap_irq
+CAP_ANALYSIS_ODB ?= $(CAP_ANALYSIS_SIGNOFF)/layout/final.odb
 CAP_ANALYSIS_OUT ?= $(CAP_WORK)/analysis
 cap_analysis_session = CAPTURE_CORNER=$(1) CAPTURE_ODB=$(CAP_ANALYSIS_ODB) \
   CAPTURE_SPEF=$(CAP_ANALYSIS_SIGNOFF)/parasitics/$(1).spef CAPTURE_SDC=$(FLOW_ROOT)/flow/sdc/capture.sdc \
@@ -45,6 +47,25 @@ cap-analysis: cap-liberty
 	$(foreach corner,SS TT FF,( $(call cap_analysis_session,$(corner)) ) || status=1; \
 	  grep -E '^(INFO|FAIL|Error|capture_paths)' $(CAP_ANALYSIS_OUT)/capture_$(corner).log;) \
 	test $$status -eq 0
+	@$(MAKE) --no-print-directory cap-analysis-bad
+
+# The analysis must refuse an extraction that leaves nets of the database without wires: the flow's
+# own file of release 1.1, whose escaped names the sign-off extraction does not match.
+cap-analysis-bad: cap-liberty
+	@mkdir -p $(CAP_ANALYSIS_OUT)_bad
+	@if $(MAKE) --no-print-directory cap-analysis-one CAP_ANALYSIS_ODB=$(SWAP_RESULTS)/6_final.odb \
+	  CAP_ANALYSIS_OUT=$(CAP_ANALYSIS_OUT)_bad CAP_ANALYSIS_CORNER=FF; then \
+	  echo "capture_paths passed a database that the extraction does not annotate"; exit 1; fi
+	@grep -E '^FAIL FF parasitics: driver clkbuf_.*u_passthrough.*_clk/Y has no extracted wire' \
+	  $(CAP_ANALYSIS_OUT)_bad/capture_FF.log | head -3 | grep .
+
+# One corner of the analysis
+CAP_ANALYSIS_CORNER ?= FF
+cap-analysis-one: cap-liberty
+	@mkdir -p $(CAP_ANALYSIS_OUT)
+	@$(call cap_analysis_session,$(CAP_ANALYSIS_CORNER)); status=$$?; \
+	  grep -E '^(INFO|FAIL|Error|capture_paths)' $(CAP_ANALYSIS_OUT)/capture_$(CAP_ANALYSIS_CORNER).log; \
+	  test $$status -eq 0
 
 # Our clock check in capture: each func tree's insertion delay and skew under clk_scan, and the
 # offsets between the trees, at the slow and the fast corner
@@ -96,7 +117,7 @@ CAP_VIEWS = VIEWS_DIR=$(BUILD)/views_capture_timing VIEWS_RESULTS=$(CAP_RESULTS)
   VIEWS_SIGNOFF=$(BUILD)/signoff/capture_timing VIEWS_CHAINS=$(CAP_RESULTS)/scan_chains.txt \
   VIEWS_CORNERS="ss tt ff" VIEWS_MODES="func shift capture" VIEWS_AXI=1 VIEWS_EARLY=1 VIEWS_MODEL_MODES=shift \
   MODELS_QA_CORNERS="ss tt ff" VIEWS_QA=$(BUILD)/views_capture_timing_work/models_qa/qa.tsv \
-  VIEWS_DOC=$(FLOW_ROOT)/doc/release_1_2/views.rst VIEWS_RUN=clean3 VIEWS_TARGET=cap-handoff \
+  VIEWS_DOC=$(FLOW_ROOT)/doc/release_1_2/views.rst VIEWS_RUN=clean4 VIEWS_TARGET=cap-handoff \
   VIEWS_SOURCE="the routed block of release 1.1, which release 1.2 keeps unchanged"
 CAP_HANDOFF = views views-check views-check-bad models-qa models-qa-bad views-doc
 .PHONY: cap-handoff

@@ -1,7 +1,9 @@
 # Crossing table of the routed block (doc/crossings.rst), included from the Makefile
 
-# The database that sign-off judges and sign-off's own extraction of it at each corner
-CROSS_ODB ?= $(ECO_RESULTS)/6_final.odb
+# The database that sign-off judges, as sign-off exported it, and sign-off's own extraction of it at
+# each corner. The export names every net as the extraction does; the flow's file escapes a '/'
+# inside a flat name, which leaves the passthrough clock trees without wires.
+CROSS_ODB ?= $(BUILD)/signoff/eco/layout/final.odb
 CROSS_SPEF_SS ?= $(BUILD)/signoff/eco/parasitics/SS.spef
 CROSS_SPEF_FF ?= $(BUILD)/signoff/eco/parasitics/FF.spef
 CROSS_SDC ?= $(FLOW_ROOT)/flow/sdc/func.sdc

@@ -123,9 +123,9 @@ swap-xprop-sim: swap-src
 # own targets.
 SWAP_VIEWS = VIEWS_DIR=$(BUILD)/views_swap_irq VIEWS_RESULTS=$(SWAP_RESULTS) VIEWS_SIGNOFF=$(BUILD)/signoff/swap_irq \
   VIEWS_CHAINS=$(SWAP_RESULTS)/scan_chains.txt \
-  VIEWS_DOC=$(FLOW_ROOT)/doc/release_1_1/views.rst VIEWS_RUN=clean3 VIEWS_TARGET=swap-handoff \
+  VIEWS_DOC=$(FLOW_ROOT)/doc/release_1_1/views.rst VIEWS_RUN=clean4 VIEWS_TARGET=swap-handoff \
   VIEWS_SOURCE="the routed block after the swap_irq ECO of release 1.1"
-SWAP_CROSSINGS = CROSS_ODB=$(SWAP_RESULTS)/6_final.odb CROSS_SPEF_SS=$(BUILD)/signoff/swap_irq/parasitics/SS.spef \
+SWAP_CROSSINGS = CROSS_ODB=$(BUILD)/signoff/swap_irq/layout/final.odb CROSS_SPEF_SS=$(BUILD)/signoff/swap_irq/parasitics/SS.spef \
   CROSS_SPEF_FF=$(BUILD)/signoff/swap_irq/parasitics/FF.spef CROSS_WORK=$(BUILD)/crossings_swap_irq \
   CROSS_DOC=$(FLOW_ROOT)/doc/release_1_1/crossings.rst CROSS_TARGET=swap-handoff
 SWAP_HANDOFF = views views-check views-check-bad views-doc crossings crossings-bad

@@ -149,7 +149,7 @@ views-check-bad: views-liberty
 
 # Arcs of the Liberty models against the timer, and doc/views.rst from them and from the figures
 # of views-check. VIEWS_RUN names the run whose database the views come from.
-VIEWS_RUN ?= clean3
+VIEWS_RUN ?= clean4
 VIEWS_DOC ?= $(FLOW_ROOT)/doc/views.rst
 # The model QA table of make models-qa, when the document carries it
 VIEWS_QA ?=

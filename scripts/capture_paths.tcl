@@ -60,12 +60,22 @@ if {[catch {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
   read_spef $spef_file
   sta::set_path_divider /
+  source [file join [file dirname [info script]] annotation_check.tcl]
+  set unannotated [annotation_failures]
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 } message]} {
   stop "reading the design" $message
+}
+# The extraction must name the database's nets: sign-off's export, not the flow's file, whose
+# names escape a '/' inside a flat name.
+if {[llength $unannotated]} {
+  foreach line [lrange $unannotated 0 19] {
+    fail parasitics $line
+  }
+  stop parasitics "[llength $unannotated] failures of the annotation of $spef_file on $odb_file"
 }
 if {[llength [all_clocks]] != 2 || ![llength [get_clocks -quiet clk_scan]]} {
   stop clocks "want clk_scan and axi_aclk alone, found [lmap clock [all_clocks] {get_name $clock}]"

@@ -130,13 +130,21 @@ if {[catch {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   if {$spef_file ne ""} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
     read_spef $spef_file
+    sta::set_path_divider /
+    source [file join [file dirname [info script]] annotation_check.tcl]
+    set unannotated [annotation_failures]
   } else {
     source $rc_file
     estimate_parasitics -placement
   }
 } message]} {
   stop "reading the design: $message"
+}
+# The extraction must name every loaded net of the database.
+if {$spef_file ne "" && [llength $unannotated]} {
+  stop "parasitics: [llength $unannotated] failures of the annotation of $spef_file on $odb_file, first: [lindex $unannotated 0]"
 }
 
 # Sinks

@@ -91,10 +91,23 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  # The extraction's own hierarchy divider, as sign-off reads it: a flat name may hold a '/'.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
   read_spef $spef_file
+  sta::set_path_divider /
+  source [file join [file dirname [info script]] annotation_check.tcl]
+  set unannotated [annotation_failures]
   sta::worst_slack_cmd max
 } message]} {
   stop "reading the design" $message
+}
+# The extraction must name the database's nets: sign-off's export, not the flow's file, whose
+# names escape a '/' inside a flat name.
+if {[llength $unannotated]} {
+  foreach line [lrange $unannotated 0 19] {
+    fail parasitics $line
+  }
+  stop parasitics "[llength $unannotated] failures of the annotation of $spef_file on $odb_file"
 }
 record source $odb_file $spef_file $sdc_file
 
