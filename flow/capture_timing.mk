@@ -39,6 +39,7 @@ CAP_ANALYSIS_OUT ?= $(CAP_WORK)/analysis
 cap_analysis_session = CAPTURE_CORNER=$(1) CAPTURE_ODB=$(CAP_ANALYSIS_ODB) \
   CAPTURE_SPEF=$(CAP_ANALYSIS_SIGNOFF)/parasitics/$(1).spef CAPTURE_SDC=$(FLOW_ROOT)/flow/sdc/capture.sdc \
   CAPTURE_LIBERTY='$(call cap_libs,$(1))' CAPTURE_RESULT=$(CAP_ANALYSIS_OUT)/capture_$(1).tsv \
+  CAPTURE_SCAN_EN_DELAY=$(CAP_SCAN_EN_DELAY) \
   openroad -exit -no_init -no_splash -threads $(CAP_THREADS) $(FLOW_ROOT)/scripts/capture_paths.tcl \
   > $(CAP_ANALYSIS_OUT)/capture_$(1).log 2>&1
 cap-analysis: cap-liberty
@@ -50,14 +51,20 @@ cap-analysis: cap-liberty
 	@$(MAKE) --no-print-directory cap-analysis-bad
 
 # The analysis must refuse an extraction that leaves nets of the database without wires: the flow's
-# own file of release 1.1, whose escaped names the sign-off extraction does not match.
+# own file of release 1.1, whose escaped names the sign-off extraction does not match. It must also
+# refuse scan_en launched 4.5 ns after the falling edge, which leaves its enables too little time.
+CAP_SCAN_EN_DELAY ?=
 cap-analysis-bad: cap-liberty
-	@mkdir -p $(CAP_ANALYSIS_OUT)_bad
+	@mkdir -p $(CAP_ANALYSIS_OUT)_bad $(CAP_ANALYSIS_OUT)_late
 	@if $(MAKE) --no-print-directory cap-analysis-one CAP_ANALYSIS_ODB=$(SWAP_RESULTS)/6_final.odb \
 	  CAP_ANALYSIS_OUT=$(CAP_ANALYSIS_OUT)_bad CAP_ANALYSIS_CORNER=FF; then \
 	  echo "capture_paths passed a database that the extraction does not annotate"; exit 1; fi
 	@grep -E '^FAIL FF parasitics: driver clkbuf_.*u_passthrough.*_clk/Y has no extracted wire' \
 	  $(CAP_ANALYSIS_OUT)_bad/capture_FF.log | head -3 | grep .
+	@if $(MAKE) --no-print-directory cap-analysis-one CAP_ANALYSIS_OUT=$(CAP_ANALYSIS_OUT)_late \
+	  CAP_ANALYSIS_CORNER=FF CAP_SCAN_EN_DELAY=4500; then \
+	  echo "capture_paths passed scan_en launched 4.5 ns late"; exit 1; fi
+	@grep -E '^FAIL FF scan_en setup: [0-9]+ endpoints below 0' $(CAP_ANALYSIS_OUT)_late/capture_FF.log
 
 # One corner of the analysis
 CAP_ANALYSIS_CORNER ?= FF

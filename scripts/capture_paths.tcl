@@ -196,6 +196,47 @@ sta::redirect_file_begin [file rootname $result_file].paths
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1
 sta::redirect_file_end
+
+# scan_en's own distribution. Capture holds scan_en at 0 by case analysis, and the test protocol
+# changes it while clk_scan is low, with no clk_scan edge until at least one full period later
+# (Sardoal-DPD integration notes, section Scan capture). Here the case analysis is lifted and scan_en
+# is launched at the falling edge before each rising edge, at the reference register of the other
+# ports, so its paths to the scan flops' enables get half a period for setup where the protocol gives
+# a full one, and hold against the rising edge half a period earlier. CAPTURE_SCAN_EN_DELAY (ps)
+# moves the launch later, for the bad input.
+set scan_en_delay [setting CAPTURE_SCAN_EN_DELAY 0]
+if {[catch {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_scan] -clock_fall $scan_en_delay [get_ports scan_en]
+} message]} {
+  close $handle
+  stop scan_en $message
+}
+foreach side {max min} {
+  set check [expr {$side eq "min" ? "hold" : "setup"}]
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count $path_limit \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  if {![llength $ends]} {
+    fail "scan_en $check" "no timed path from scan_en"
+    continue
+  }
+  set slacks [lmap end $ends {$end slack}]
+  set worst [tcl::mathfunc::min {*}$slacks]
+  set misses [llength [lsearch -all -inline -regexp $slacks {^-}]]
+  set first [lindex $ends 0]
+  set arrival [ps [$first data_arrival_time]]
+  puts $handle [join [list scan_en $check [llength $ends] $misses [ps $worst] \
+    [get_full_name [get_property $first endpoint]] $arrival] "\t"]
+  puts "INFO $corner scan_en $check: [llength $ends] endpoints, $misses below 0, worst [ps $worst] ps at\
+    [get_full_name [get_property $first endpoint]] (data arrival $arrival ps)"
+  if {$worst < 0} {
+    fail "scan_en $check" "$misses endpoints below 0, worst [ps $worst] ps"
+  }
+}
+sta::redirect_file_begin [file rootname $result_file]_scan_en.paths
+report_checks -from [get_ports scan_en] -path_delay min_max -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1
+sta::redirect_file_end
 close $handle
 
 set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
