@@ -303,8 +303,10 @@ clk_scan. The test program must keep to the protocol that the mode is timed for:
 - Hold scan_mode = 1 for the whole test, shift and capture alike, and keep rst_n and obs_rst_n at 1 (released).
 - Hold clk_root and clk_obs low. Neither mode ``shift`` nor mode ``capture`` times any clock but clk_scan.
 - Shift with scan_en = 1 as above. Set scan_en = 0 while clk_scan is low, at least one full clk_scan period before the
-  capture edge, and set it back to 1 at least one period before the first unload edge. scan_en is held by case analysis
-  in both scan modes, so its own distribution delay is not timed.
+  capture edge, and set it back to 1 at least one period before the first unload edge. Sign-off holds scan_en by case
+  analysis in both scan modes. ``make cap-analysis`` times its distribution on its own, launched at the falling edge of
+  clk_scan, which gives it half the period that the protocol gives: all 8,290 scan flop enables meet setup with at least
+  +3,505.5 ps (SS) and hold with at least +5,040.9 ps (FF) (run clean4).
 - Apply the primary inputs of the pattern with 40% of the clk_scan period outside the block, as in shift, and strobe
   the outputs before the next rising edge.
 - Give one rising edge of clk_scan at 100 MHz for the capture.
@@ -312,13 +314,13 @@ clk_scan. The test program must keep to the protocol that the mode is timed for:
 In capture the paths that are crossings in ``func`` (clk_obs to the clk_div2 read side of the observation FIFO and
 back, clk_div4 to clk_root, clk_root to clk_div2) are timed inside clk_scan like any other. Under clk_scan the func
 trees reach their registers as below, from the clk_scan pin, with the late derate, on release 1.1's database with
-sign-off's extraction (``make cap-analysis``, run clean3). The clk_div2 registers are clocked 10.5 ps (SS) and 11.9 ps
+sign-off's extraction (``make cap-analysis``, run clean4). The clk_div2 registers are clocked 10.5 ps (SS) and 11.9 ps
 (FF) after the clk_obs registers on average, and every crossing class meets hold with at least 11.9 ps at FF.
 
 ========  ========  ===============================  ===============================
 Tree      Sinks     SS min / mean / max (ps)         FF min / mean / max (ps)
 ========  ========  ===============================  ===============================
-clk_root  3,078     326.4 / 335.3 / 359.3            183.7 / 192.6 / 209.0
+clk_root  3,078     326.4 / 336.7 / 359.3            183.7 / 193.6 / 213.4
 clk_div2  1,238     336.5 / 349.0 / 372.1            200.5 / 212.2 / 229.7
 clk_div4  3,716     317.1 / 366.1 / 377.5            185.1 / 221.2 / 233.1
 clk_obs   290       336.3 / 338.5 / 340.3            198.5 / 200.3 / 202.2

@@ -32,7 +32,10 @@ clean3     c793aae +         make signoff on a new       +36.3      0           
                              1.2 (mode capture, no
                              layout change) and its
                              sign-off
+clean4     c793aae +         make signoff from a clean   +36.3      0            +7.5 (func  0         0     13,643 cells,
+           eco/swap_irq      checkout: releases 1.0,                             FF)                         2,468 macros
+           patch             1.1 and 1.2 in one run
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis) and ``clean3.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst`` and ``clean4.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

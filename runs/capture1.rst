@@ -55,7 +55,9 @@ registers to outputs   338         +85.7         +58.3         +36.8            
 
 At TT and FF the worst hold equals sign-off's figure for the capture mode of release 1.2 (+21.9 and +10.1 ps, run
 clean3). At SS the analysis reads +32.3 ps on a clk_root path, 2.7 ps below sign-off's +35.0 ps. The difference was not
-traced to its cause.
+traced to its cause in this run. It was traced later (runs/clean4.rst): the analysis read sign-off's extraction onto
+the flow's database, whose names of the passthrough clock trees differ from the extraction's, so those trees had no
+wires. The clk_root rows and the clk_root insertion below come from that reading.
 
 Insertion delay of each func tree under clk_scan, late, from the clk_scan pin:
 

@@ -154,7 +154,7 @@ that is the final layout itself.
 | Setup capture SS / TT / FF | not timed | +5,164.0 / +5,343.9 / +5,436.8 ps |
 | Hold capture SS / TT / FF | not timed | +35.0 / +21.9 / +10.1 ps |
 | Setup func SS / TT / FF, hold func, hold shift | +36.3 / +233.1 / +281.3; +32.1 / +21.9 / +7.5; +35.0 / +21.9 / +10.1 ps | unchanged (same database) |
-| Insertion under clk_scan, mean, FF (root, div2, div4, obs) | not reported | 192.6, 212.2, 221.2, 200.3 ps (`cap-analysis`; `clock-check-scan` reports the same trees) |
+| Insertion under clk_scan, mean, FF (root, div2, div4, obs) | not reported | 193.6, 212.2, 221.2, 200.3 ps (`cap-analysis`, clean4; `clock-check-scan` reports the same trees) |
 | Liberty models | SS, FF; func only; no AXI4-Lite arcs; late clock-to-output only | SS, TT, FF; func with AXI4-Lite and irq arcs and an early companion; shift |
 | Stand-alone SDC | func, shift at SS, FF | func, shift, capture at SS, TT, FF |
 | Model QA against flat timing | none | 30 comparisons (AXI inputs, AXI outputs and irq, west, east, north; setup and hold; SS, TT, FF) within 10 ps of the flat range; the model without one AXI arc is refused (`models-qa-bad`) |
@@ -165,7 +165,17 @@ The models of releases 1.0 and 1.1 have two faults that the model QA found: the 
 axi_aclk has arcs related to itself, and with only the late clock-to-output, hold at SoC registers behind the block's
 outputs reads 16 to 60 ps too good at SS (measured on release 1.0's database). Release 1.2's models replace them.
 
-Signed off in clean3 (runs/clean3.rst): after `make signoff` rebuilt releases 1.0 and 1.1 from a clean checkout of
+Signed off in one run, clean4 (runs/clean4.rst): `make signoff` from a clean clone, started at `8a79c7f` and brought
+to `81fee7c` at 10:23 before any step that reads the changed files, rebuilt all three releases in 250 minutes. It ended
+`SIGNOFF PASS sardoal_dpd: 29 passed`, `SIGNOFF PASS sardoal_dpd_swap_irq: 30 passed` and
+`SIGNOFF PASS sardoal_dpd_capture_timing: 29 passed`, each with its record compared against runs/signoff.csv (19 of
+19), our own checks 8 of 8, 8 of 8 and 10 of 10, the hand-off 6 of 6 on each database, and the capture analysis with its
+two bad inputs. Every sign-off figure equals clean3's. The capture analysis now reads sign-off's export of the database, which
+traced the 2.7 ps by which it read SS capture hold below sign-off's in clean3 (names of the passthrough clock trees that
+the extraction did not match), and it times scan_en's distribution. The figures of this section
+come from the commit that records clean4.
+
+Earlier, in clean3 (runs/clean3.rst): after `make signoff` rebuilt releases 1.0 and 1.1 from a clean checkout of
 `d652ef8`, `make cap-stage` at `475a0bb` ran on the same build: `SIGNOFF PASS sardoal_dpd_capture_timing: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record` (39 of 39 goals), our own checks 10 of 10 (with
 `clock-check-scan` and its bad input), the hand-off 6 of 6 (every delivered SDC equal to sign-off's slack within 1 ps
@@ -182,11 +192,12 @@ Open:
   the AXI4-Lite and irq arcs are related to clk_root and the SoC declares axi_aclk and two multicycle paths (integration
   notes, section The AXI4-Lite port). The models are pessimistic there by up to the reconvergence credit that a model
   can't carry (15.4 ps at SS).
-- `make signoff` from a clean checkout of the release 1.2 commit has not been run: releases 1.0 and 1.1 were rebuilt
-  from a clean checkout of `d652ef8` (run clean3), and the release 1.2 stage (`make cap-stage`) ran on that build at a
-  later commit. Files of the 1.0 and 1.1 stages did not change between the two, but the single run is still owed.
-- scan_en is held by case analysis in both scan modes, so its own distribution is not timed; the capture protocol
-  asks for one clk_scan period around each change.
+- scan_en is held by case analysis in both scan modes of sign-off. Only our capture analysis times its distribution
+  (launched at the falling edge of clk_scan: all 8,290 enables meet setup with +3,505.5 ps or more and hold with
+  +5,040.9 ps or more, run clean4).
+- The hold ECO of release 1.0 and the functional ECO of release 1.1 read sign-off's extraction onto the flow's
+  database, whose escaped names leave 64 nets of the passthrough clock trees without wires in their own timing. Both
+  stages are released as they are; sign-off judges their results on its own export and passes (runs/clean4.rst).
 - No Liberty model of mode capture (the harness doesn't need one), and the shift models have no early companion.
 
 ## Build
