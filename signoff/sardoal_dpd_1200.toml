@@ -1,0 +1,96 @@
+include = "signoff/sardoal_dpd_1200.limits.toml"
+design = "grade_1200/design.json"
+patience = 4
+
+# Study configuration of the 1.2 GHz grade: release 1.1's RTL and testbench (the patched copy that
+# make swap-src writes) at the grade's periods, on release 1.1's routed database. The database was
+# built for 941 ps, so its timing shows where the structure is short, and only the function checks
+# and the constraint checks (sdc, constrained) are expected to pass.
+[files]
+synth = "build/flow/results/asap7/sardoal_dpd/swap_irq/1_2_yosys.v"
+odb = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.odb"
+gds = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+vars = { SARDOAL_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+vars = { SARDOAL_GRADE = "1200" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+vars = { SARDOAL_GRADE = "1200" }
+
+# Macros with our own behavioural models, since the kit's have other pins or none
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the flow's own scripts"
+
+[power]
+mode = "func"
+
+# Constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["obs_in_data[0]", "obs_in_data[1]", "obs_in_data[2]", "obs_in_data[3]", "obs_in_data[4]", "obs_in_data[5]", "obs_in_data[6]", "obs_in_data[24]", "obs_in_data[25]", "obs_in_data[26]", "obs_in_data[27]", "obs_in_data[28]", "obs_in_data[29]", "obs_in_data[30]"]
+reason = "each 24-bit observation part is rounded to 16 bits by adding 2^7 and dropping 8 bits, so its bits 6 to 0 never reach the result"
+
+# Observation crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.rd_gray", "u_obs_fifo.rd_binary[3]"]
+reason = "Gray read pointer into clk_obs through dpd_sync; its top bit equals the binary pointer's, so synthesis keeps one register for both, named rd_binary[3]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.wr_gray", "u_obs_fifo.wr_binary[3]"]
+gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
+reason = "Gray write pointer into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer); its top bit equals the binary pointer's, so synthesis keeps one register for both, named wr_binary[3]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.overflow_toggle"]
+gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
+reason = "overflow toggle into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_fifo.storage"]
+reason = "FIFO words, read only at addresses below the synchronized write pointer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "block reset into the reset synchronizers of clk_root, clk_obs and the FIFO read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["obs_rst_n"]
+modes = ["func"]
+reason = "observation reset into the reset synchronizers of clk_obs and the FIFO read side"
