@@ -16,7 +16,6 @@ module sardoal_dpd_tb;
   localparam int VECTOR_LIMIT = 1024;
   localparam int COEF_FRACTION = 24;
   localparam int APPROX_TOLERANCE = 64;
-  localparam real OBS_NOMINAL_NS = 1.882353;
   localparam real OBS_LATENCY_NS = 30.0;
   localparam real SCAN_PERIOD_NS = 10.0;
 
@@ -226,10 +225,12 @@ module sardoal_dpd_tb;
     end
   endtask
 
-  // A positive offset makes clk_obs fast
+  // clk_obs runs at half the sample rate. Its nominal period is two clk_root periods plus 1 fs, the clk_obs period
+  // listed for both speed grades, and its edges drift slowly across those of clk_div2 instead of locking to them.
+  // A positive offset makes clk_obs fast.
   function automatic void set_obs_ppm(input real ppm);
     obs_ppm = ppm;
-    obs_period_ns = OBS_NOMINAL_NS / (1.0 + ppm * 1.0e-6);
+    obs_period_ns = (2.0 * period_ns + 1.0e-6) / (1.0 + ppm * 1.0e-6);
   endfunction
 
   // clk_scan runs only in the scan run, from time zero, in functional mode first
@@ -709,7 +710,8 @@ module sardoal_dpd_tb;
       fail($sformatf("axi_aclk high pulse of %.4f ns", $realtime - last_axi_rise));
   end
 
-  // Observation receiver: PA output of the latest decimation-phase cycle at least OBS_LATENCY_NS old
+  // Observation receiver: PA output of the latest decimation-phase cycle at least OBS_LATENCY_NS old. The loop delay
+  // stays in ns at every speed grade, as for an analog loop, so the alignment offsets found differ between grades.
   always @(posedge clk_obs) begin
     longint index;
     longint source;
@@ -835,7 +837,7 @@ module sardoal_dpd_tb;
     string name;
     errors = 0;
     seed = 1;
-    period_ns = 0.941176;
+    period_ns = 0.0;
     obs_ppm = 0.0;
     obs_phase = 0.0;
     fit_rows_setting = 128;
@@ -846,6 +848,11 @@ module sardoal_dpd_tb;
     void'($value$plusargs("obs_phase=%f", obs_phase));
     void'($value$plusargs("fit_rows=%d", fit_rows_setting));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) begin
+      $display("BENCH FAIL: no clk_root period, +period_ns=<ns> is required");
+      $error("no +period_ns");
+      $finish;
+    end
     quarter_ns = period_ns / 4.0;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0)
