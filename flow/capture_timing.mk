@@ -85,11 +85,13 @@ clock-check-scan: cap-liberty
 	test $$slow -eq 0 -a $$fast -eq 0
 
 # The capture branch of the clock check must refuse a mode in which no clock reaches the sinks:
-# the capture constraints with scan_mode held at 0, so that clk_scan stops at the multiplexers.
+# the capture constraints with scan_mode held at 0, so that clk_scan stops at the multiplexers. The
+# copy reads the grade's file beside it, so the grade files go along.
 clock-check-scan-bad: cap-liberty
 	@mkdir -p $(CAP_WORK)
 	@sed 's/^set_case_analysis 1 \[get_ports scan_mode\]$$/set_case_analysis 0 [get_ports scan_mode]/' \
 	  $(FLOW_ROOT)/flow/sdc/capture.sdc > $(CAP_WORK)/capture_scan_off.sdc
+	@cp $(FLOW_ROOT)/flow/sdc/grade.tcl $(FLOW_ROOT)/flow/sdc/grade_*.tcl $(CAP_WORK)/
 	@test `grep -c 'set_case_analysis 0 \[get_ports scan_mode\]' $(CAP_WORK)/capture_scan_off.sdc` -eq 1
 	@if $(call clock_session,slow,clock_scan_bad,CLOCK_MODE=capture CLOCK_SDC=$(CAP_WORK)/capture_scan_off.sdc CLOCK_LIBERTY='$(call cap_libs,SS)'); then \
 	  echo "clock_report passed a capture mode that clocks no register"; exit 1; fi

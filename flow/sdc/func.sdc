@@ -2,9 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set root_period 941.176
-set obs_period 1882.353
-set crossing_bound 941
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
 
 proc dpd_gate_output {gate} {
   set found {}
@@ -43,10 +41,11 @@ create_generated_clock -name axi_aclk -source $div2_free -master_clock clk_div2 
 create_clock -name clk_obs -period $obs_period [get_ports clk_obs]
 
 # Uncertainty
-set_clock_uncertainty -setup 28.24 [get_clocks clk_root]
-set_clock_uncertainty -setup 56.47 [get_clocks {clk_div2 axi_aclk clk_obs}]
-set_clock_uncertainty -setup 112.94 [get_clocks clk_div4]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $root_setup_uncertainty [get_clocks clk_root]
+set_clock_uncertainty -setup $div2_setup_uncertainty [get_clocks {clk_div2 axi_aclk}]
+set_clock_uncertainty -setup $obs_setup_uncertainty [get_clocks clk_obs]
+set_clock_uncertainty -setup $div4_setup_uncertainty [get_clocks clk_div4]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Test mode
 # Sign-off times the functional mode with the scan muxes and clock gates in their mission state.
@@ -73,35 +72,35 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64} {
 
 # Sample path, west and east edges
 set root_outside [at_mean_arrival clk_root]
-set_input_delay {*}$root_outside -max 400 [get_ports {tx_in_data* tx_in_valid}]
+set_input_delay {*}$root_outside -max $tx_in_budget [get_ports {tx_in_data* tx_in_valid}]
 set_input_delay {*}$root_outside -min 0 [get_ports {tx_in_data* tx_in_valid}]
-set_output_delay {*}$root_outside -max 470 [get_ports {dac_out_data* dac_out_valid}]
+set_output_delay {*}$root_outside -max $dac_out_budget [get_ports {dac_out_data* dac_out_valid}]
 set_output_delay {*}$root_outside -min 0 [get_ports {dac_out_data* dac_out_valid}]
 
 # Pass-through, west and east edges
-set_input_delay {*}$root_outside -max 500 [get_ports {pt_in_data* pt_in_valid}]
+set_input_delay {*}$root_outside -max $pt_in_budget [get_ports {pt_in_data* pt_in_valid}]
 set_input_delay {*}$root_outside -min 0 [get_ports {pt_in_data* pt_in_valid}]
-set_output_delay {*}$root_outside -max 500 [get_ports {pt_out_data* pt_out_valid}]
+set_output_delay {*}$root_outside -max $pt_out_budget [get_ports {pt_out_data* pt_out_valid}]
 set_output_delay {*}$root_outside -min 0 [get_ports {pt_out_data* pt_out_valid}]
 
 # Observation input, north edge
 set obs_outside [at_mean_arrival clk_obs]
-set_input_delay {*}$obs_outside -max 750 [get_ports {obs_in_data* obs_in_valid}]
+set_input_delay {*}$obs_outside -max $obs_in_budget [get_ports {obs_in_data* obs_in_valid}]
 set_input_delay {*}$obs_outside -min 0 [get_ports {obs_in_data* obs_in_valid}]
 
 # AXI, timed from axi_aclk at its pin
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [concat [get_ports -filter "direction == output" {axi_a*ready axi_w* axi_b* axi_r*}] \
   [get_ports irq]]
-set_input_delay -clock axi_aclk -max 850 $axi_inputs
+set_input_delay -clock axi_aclk -max $axi_budget $axi_inputs
 set_input_delay -clock axi_aclk -min 0 $axi_inputs
-set_output_delay -clock axi_aclk -max 850 $axi_outputs
+set_output_delay -clock axi_aclk -max $axi_budget $axi_outputs
 set_output_delay -clock axi_aclk -min 0 $axi_outputs
 
 # Scan ports
 # Chain 7 holds the clk_obs registers, so its ports are timed on clk_obs.
-set root_scan [expr {0.4 * $root_period + 0.01}]
-set obs_scan [expr {0.4 * $obs_period + 0.01}]
+set root_scan [expr {$scan_port_share * $root_period + 0.01}]
+set obs_scan [expr {$scan_port_share * $obs_period + 0.01}]
 set root_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set root_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$root_outside -max $root_scan $root_scan_in

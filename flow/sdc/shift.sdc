@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set scan_period 10000
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
 
 # Scan clock
 create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
@@ -13,8 +13,8 @@ create_generated_clock -name axi_aclk -source [get_ports clk_scan] -master_clock
   -divide_by 1 [get_ports axi_aclk]
 
 # Uncertainty
-set_clock_uncertainty -setup 300 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $scan_setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Test mode
 # Shift mode puts clk_scan on every register through the clock muxes and the gates' test enable.
@@ -39,7 +39,7 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64} {
 }
 
 # Ports
-set port_budget [expr {0.4 * $scan_period}]
+set port_budget [expr {$scan_port_share * $scan_period}]
 set clock_ports [get_ports {clk_root clk_obs clk_scan axi_aclk}]
 set mode_ports [get_ports {scan_mode scan_en rst_n obs_rst_n}]
 set data_inputs {}
