@@ -12,7 +12,9 @@ include flow/views.mk
 include flow/models.mk
 include flow/eco.mk
 include flow/swap_irq.mk
+include flow/grade_trial.mk
 include flow/capture_timing.mk
+include flow/grade_study.mk
 include flow/crossings.mk
 include flow/signoff.mk
 
