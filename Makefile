@@ -18,7 +18,7 @@ include flow/grade_study.mk
 include flow/crossings.mk
 include flow/signoff.mk
 
-.PHONY: all ci unit bench swap-bench function early
+.PHONY: all ci unit bench swap-bench grade-bench function early
 
 all: place
 
@@ -37,6 +37,11 @@ bench:
 swap-bench: swap-src
 	signoff run $(SWAP_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/swap_bench
 
+# Bench of the 1.2 GHz grade, on release 1.1's patched copy at the grade's periods
+GRADE_CONFIG = signoff/sardoal_dpd_1200.toml
+grade-bench: swap-src
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+
 # Bench, coverage and mutants as CI runs them
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -50,7 +55,7 @@ early: place
 # summary line counts them.
 # The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
 CI_FLOW_STEPS = place place-check place-check-bad early scan-sim-place scan-sim-place-bad
-CI_RTL_STEPS = function swap-bench unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
+CI_RTL_STEPS = function swap-bench grade-bench unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
 CI_LOG = $(BUILD)/ci
 # The function lane shares the machine with the eight placement threads.
 CI_SIGNOFF_CORES = 6
