@@ -35,7 +35,13 @@ clean3     c793aae +         make signoff on a new       +36.3      0           
 clean4     c793aae +         make signoff from a clean   +36.3      0            +7.5 (func  0         0     13,643 cells,
            eco/swap_irq      checkout: releases 1.0,                             FF)                         2,468 macros
            patch             1.1 and 1.2 in one run
+grade\_    c793aae +         release 1.1's routed        -97.1      -933.3       +7.5 (func  0         0     13,643 cells,
+study1     eco/swap_irq      database timed at 833 ps                            FF)                         2,468 macros
+(routed)   patch             (1.2 GHz grade), no change
+grade\_    c793aae +         trial synthesis and         +16.0      0            +13.8 (SS,  n/a       n/a   16,223 with
+study1     eco/swap_irq      placement at 833 ps, ideal                          ideal)                      macros
+(trial)    patch             clocks
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst`` and ``clean4.rst``. The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst`` and ``grade_study1.rst`` (the 1.2 GHz grade's timing study). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

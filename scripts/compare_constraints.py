@@ -18,14 +18,21 @@ def commands(path):
     """The SDC's commands, comments dropped, as a sorted list.
 
     write_sdc lists the derates of the macro Liberty cells in an order that changes from session to
-    session, so two readings of the same constraints are compared as sorted lines. Each line is
-    one command, so sorting loses no command and no argument.
+    session, so two readings of the same constraints are compared as sorted commands. A command
+    that write_sdc continues over several lines is joined first.
     """
     lines = []
+    pending = ""
     for line in path.read_text().splitlines():
-        if line.startswith("#") or not line.strip():
+        if not pending and (line.startswith("#") or not line.strip()):
             continue
-        lines.append(line)
+        if line.endswith("\\"):
+            pending += line[:-1]
+            continue
+        lines.append(pending + line)
+        pending = ""
+    if pending:
+        raise ValueError(f"{path}: the last command is continued past the end")
     if not lines:
         raise ValueError(f"{path}: no command")
     return sorted(lines)
