@@ -415,3 +415,58 @@ eco/swap_irq/, which the build applies to a copy. Their reason is the bench test
 RTL. The layout change is the gate-level difference in eco/swap_irq/patch.sv, placed and routed on release 1.0's
 database by the ECO stage (flow/swap_irq.mk), and proved equal to the synthesis of the patched RTL by sign-off's
 equivalence check. The three new registers join scan chain 0, which grows from 1,219 to 1,222 flops.
+
+Speed grade 1.2 GHz
+-------------------
+
+The SoC family also needs the block for radios that sample at 1.2 GS/s. This grade, ``sardoal_dpd_1200``, is a new
+implementation of release 1.1's function, the swap-done interrupt included, with clk_root at 1.2 GHz. Releases 1.0, 1.1
+and 1.2 stay as they were released, and ``make signoff`` still rebuilds them.
+
+The grade is a drop-in for the SoC. It keeps the module name ``sardoal_dpd``, the outline of 149.688 by 207.9 um, every pin
+in the same place and order, the same six macros at full size, and the same scan ports and chains' ports. Only the
+timing views and the clock frequencies that the SoC applies differ between the grades.
+
+============ ============= ================== ====================================================================
+Clock        Period (ps)   Setup unc. (ps)    Notes
+============ ============= ================== ====================================================================
+clk_root     833.333       25                 master, from the transmit PLL
+clk_div2     1,666.667     50                 divider gates on clk_core, as in the 1.0625 GHz grade
+clk_div4     3,333.333     100                divider gates on clk_core
+axi_aclk     1,666.667     50                 clk_div2 forwarded to the control bridge
+clk_obs      1,666.667     50                 half the sample rate, asynchronous to all others
+clk_scan     10,000        300                shift and capture modes, as in the 1.0625 GHz grade
+============ ============= ================== ====================================================================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps, with the derates of release 1.2 (5% on cells and
+nets, 10% on the macros). The modes are the same three, ``func``, ``shift`` and ``capture``.
+
+Each port budget keeps the share of its clock's period that it has in the 1.0625 GHz grade. The constraints round each
+figure up to 0.01 ps.
+
+=============================================== ========== ========= ====================
+Ports                                           Clock      Share     Budget (ps)
+=============================================== ========== ========= ====================
+tx_in_data, tx_in_valid (input)                 clk_root   42.5%     354.17
+pt_in_data, pt_in_valid (input)                 clk_root   53.13%    442.75
+dac_out_data, dac_out_valid (output)            clk_root   49.94%    416.17
+pt_out_data, pt_out_valid (output)              clk_root   53.13%    442.75
+obs_in_data, obs_in_valid (input)               clk_obs    39.85%    664.17
+AXI4-Lite port and irq (both)                   axi_aclk   45.16%    752.67
+scan_in, scan_out in func                       clk_root   40%       333.34 (clk_obs: 666.68 on chain 7)
+every port in shift and capture                 clk_scan   40%       4,000
+=============================================== ========== ========= ====================
+
+The asynchronous resets and the observation FIFO crossings are bounded by one clk_root period, 833 ps. After its input
+delay a tx_in bit has 833 - 354 - 25 = 454 ps to reach its register, and a dac_out bit has 392 ps from its register to the
+pin.
+
+Every other limit is that of release 1.2: skew, insertion delay, hold buffers, the SLVT share, static IR drop, signal
+routing on M1 to M7, the forward latency (13 cycles, limit 14), the pass-through latency (exactly 2), one sample per
+clk_root cycle, the engine rate (limit 240 clk_div4 cycles a row) and the cell ceiling. Latencies, rates and the minimum
+reset lengths stay counted in cycles, so the forward latency shrinks from 13.8 ns to 10.8 ns. The observation clock keeps
+half the clk_root frequency, and 16 clk_root cycles of rst_n therefore still span 8 clk_obs cycles.
+
+The grade's limits are fixed in signoff/sardoal_dpd_1200.limits.toml, and the constraints of both grades read their
+periods, budgets and bound from one file a grade (flow/sdc/grade_1062.tcl and flow/sdc/grade_1200.tcl), picked by
+SARDOAL_GRADE. The grade's plan and its first timing study are in doc/grade_1200.rst.
