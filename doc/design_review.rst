@@ -194,3 +194,122 @@ A second review of the plan, after the first fixes, found six more faults, all i
      - Rows start only on COMMAND.rows_start, which firmware writes after setting the offset, and both buffers stay
        readable until then.
      - bench ``capture``
+
+Review of the 1.2 GHz grade's plan
+----------------------------------
+
+The grade's plan (doc/grade_1200.rst) and the specification's section Speed grade 1.2 GHz were reviewed by a reviewer
+with no part in them, against the RTL, the constraints, the flow's hooks and the grade's limits. The reviewer worked
+the clock-gate change through a stand-alone Icarus model of dpd_clocks with 200 random rst_n pulses, and compared the
+pin placement of the grade's trial with release 1.0's. Everything else was read. The plan now carries each fix. The
+column "Held by" names the check of the grade's closure that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Held by
+   * - GR-1
+     - A clk_root register that loads ``engine_active | engine_reset`` at the phase 2 to 3 edge takes the old value of
+       ``divided_rst_n``, which changes at that same edge, so an idle engine gets one clk_div4_engine pulse too many after
+       the release. Without a reset value the register can also lose the first shared edge after rst_n (DR-02). The
+       model differs on 73 of 5,695 gate pulses.
+     - serious
+     - Register only ``engine_active`` (``engine_active_q``, cleared by root_reset) and keep ``engine_reset`` as it is:
+       ``div4_tick & (engine_active_q | engine_reset)``. The model then differs on none. An assertion in the grade's
+       dpd_clocks compares ``engine_active_q`` with ``engine_active`` at every ``div4_tick``, and the plain version
+       above is its failing input.
+     - the assertion in all twelve bench runs; its bad input
+   * - GR-2
+     - The flow places pins from the placement and the bands, which move with the synthesized area. The trial's pins
+       differ from release 1.0's on 416 of 768 pins (clk_root from x 77.676 to 77.772 um), so the grade would not be a
+       drop-in.
+     - serious
+     - The grade's floorplan places and fixes every pin from a pin table that a committed script writes from release
+       1.1's database, committed beside it. Sign-off's own ``[frozen]`` check holds ports, pins, pin order and outline
+       against release 1.1's final database, so the grade's chain also rebuilds that database.
+     - sign-off ``frozen``
+   * - GR-3
+     - ORFS's post-placement repair writes a database that the clock tree step does not read, and it repairs only
+       negative slack, while the rotator has +16.0 ps at placement and loses about 81 ps on the way to routing. VT
+       recovery runs before it, so nothing holds the SLVT share after it. A quarter of the path in SLVT gives about
+       110 ps, not the 141 ps needed at placement.
+     - serious
+     - A stage of our own between placement and the tree: setup repair with a margin of 140 ps and VT swap, VT
+       recovery again, and the result written back as the placed database. The SLVT share is checked after the tree.
+     - placed timing in runs/; own ``layout-check``
+   * - GR-4
+     - Keeping each port's share of the period takes 46 to 97 ps from the SoC's side of every port, and the SoC's
+       control bridge must close at 600 MHz on axi_aclk. Scan chains, netlist, SPEF, GDS and abstract also change, so
+       more than the timing views and clock frequencies differ between grades.
+     - serious
+     - The shares are the specification's (the grade's limits), and the block meets them. The integration notes get a
+       section on the grade that lists every change the SoC sees, the port budgets in picoseconds for both grades, and
+       the block's margin against the 1.0625 GHz budgets as well.
+     - integration notes
+   * - GR-5
+     - The grade's limits keep the macro power of the 1.0625 GHz grade (2.5, 2.0 and 0.6 mW). Read every clk_root cycle,
+       the macros draw about 13% more at 1.2 GHz (13.7 instead of 12.1 mW with three taps), and the block about 56
+       instead of 49.6 mW, so sign-off's IR drop will read low (estimates from the clock ratio).
+     - serious
+     - Listed in signoff/pending as ``grade_1200_macro_power``. The grade's IR figure is reported with the scaled
+       estimate beside it, and the integration notes give the grade's supply current.
+     - signoff/pending
+   * - GR-6
+     - The testbench sees only the ports and is held fixed, so it cannot count clk_div4 edges to show that the gate
+       change leaves them alone.
+     - minor
+     - The assertion of GR-1 in the RTL does it. The fallback of a fifth CORDIC stage has its own acceptance figure,
+       the row rate of the engine's unit testbench.
+     - GR-1's assertion
+   * - GR-7
+     - The synchronizers of the observation FIFO have about 1.5 ns to resolve instead of 1.7 ns. "Negligible" is not
+       shown: with a time constant of 50 ps and an aperture of 20 ps (assumed; the kit has no metastability data) the
+       mean time between failures of one pointer crossing is about 17 days, and the shorter period costs a factor of
+       e^(200 ps / tau).
+     - minor
+     - The grade's integration notes give the mean time between failures of both grades for a stated time constant and
+       aperture, and say that clk_obs must not be locked to clk_root. A third flop, which spends the FIFO's one-word
+       margin, is taken only if the figure is too low for the SoC.
+     - integration notes
+   * - GR-8
+     - The plan's hand-off lacked release 1.2's Liberty models and their check, the view names were the same in both
+       grades, and the constraints fall back to the 1.0625 GHz grade without a word when SARDOAL_GRADE is unset.
+     - minor
+     - The grade's hand-off includes the models and the model check of release 1.2. File and library names carry the
+       grade, while the cell and macro stay ``sardoal_dpd``. Each stage of the grade checks the clk_root period that
+       its constraints read.
+     - hand-off steps of the grade
+   * - GR-9
+     - The crossing table's generated reason for clk_div2 to clk_root ("pessimistic by at least one period") is wrong
+       for the new register, whose window is exactly one period.
+     - minor
+     - The grade's crossing table states the window of the new register.
+     - crossing table of the grade
+   * - GR-10
+     - The fallback of a fifth CORDIC B stage is under-described. The rotator's stage count is one parameter for A and
+       B, and the engine's pipeline offsets for B move by one. The row rate depends on the overlap of rows, so it may
+       grow by several cycles.
+     - note
+     - The plan names the separate stage map for B and the moved offsets, and keeps its rule: taken only if the unit
+       testbench measures at most 240 clk_div4 cycles a row.
+     - engine unit testbench
+   * - GR-11
+     - Figures: 13 cycles at 941 ps are 12.2 ns, not 13.8 ns. The budgets keep the shares that the limits give, which
+       round the 1.0625 GHz shares, so pt_in is 442.75 ps and not 442.71 ps.
+     - note
+     - Corrected in the specification.
+     - none needed
+
+Checked and found sound: no clk_div2 or clk_div4 edge falls between the phase 2 to 3 edge and the low phase in which the
+gate's latch samples, for every divided-clock input of ``engine_active``; the reset release sequence and the minimum
+reset lengths carry over in cycles; shared edges and ``div4_edge`` are unchanged, and the windows between clk_root,
+clk_div2 and clk_div4 stay one and two clk_root periods without a multicycle path; the FIFO's margin and capture window
+are counted in cycles; hold on the study database does not depend on the period; the forward and pass-through latencies
+are untouched by the engine changes; the I/O arithmetic (454 and 392 ps), the 3% uncertainties and the scan budgets
+are right; the macros' minimum period (157 ps) is no limit; the register map and interrupt are unchanged; and the build
+stays under five hours (about three hours from clean4's stage times).

@@ -424,8 +424,9 @@ implementation of release 1.1's function, the swap-done interrupt included, with
 and 1.2 stay as they were released, and ``make signoff`` still rebuilds them.
 
 The grade is a drop-in for the SoC. It keeps the module name ``sardoal_dpd``, the outline of 149.688 by 207.9 um, every pin
-in the same place and order, the same six macros at full size, and the same scan ports and chains' ports. Only the
-timing views and the clock frequencies that the SoC applies differ between the grades.
+in the same place and order, the same six macros at full size, and the same scan ports. The SoC sees the clock
+frequencies, the port budgets below, the timing views, and the new netlist, parasitics, layout, abstract and scan
+chains of the grade.
 
 ============ ============= ================== ====================================================================
 Clock        Period (ps)   Setup unc. (ps)    Notes
@@ -441,8 +442,8 @@ clk_scan     10,000        300                shift and capture modes, as in the
 Setup uncertainty is 3% of each period and hold uncertainty is 8 ps, with the derates of release 1.2 (5% on cells and
 nets, 10% on the macros). The modes are the same three, ``func``, ``shift`` and ``capture``.
 
-Each port budget keeps the share of its clock's period that it has in the 1.0625 GHz grade. The constraints round each
-figure up to 0.01 ps.
+Each port budget keeps the share of its clock's period that the grade's limits give, which is the 1.0625 GHz grade's
+budget over its period, rounded to 0.01%. The constraints round each figure up to 0.01 ps.
 
 =============================================== ========== ========= ====================
 Ports                                           Clock      Share     Budget (ps)
@@ -464,7 +465,7 @@ pin.
 Every other limit is that of release 1.2: skew, insertion delay, hold buffers, the SLVT share, static IR drop, signal
 routing on M1 to M7, the forward latency (13 cycles, limit 14), the pass-through latency (exactly 2), one sample per
 clk_root cycle, the engine rate (limit 240 clk_div4 cycles a row) and the cell ceiling. Latencies, rates and the minimum
-reset lengths stay counted in cycles, so the forward latency shrinks from 13.8 ns to 10.8 ns. The observation clock keeps
+reset lengths stay counted in cycles, so the forward latency shrinks from 12.2 ns to 10.8 ns. The observation clock keeps
 half the clk_root frequency, and 16 clk_root cycles of rst_n therefore still span 8 clk_obs cycles.
 
 The grade's limits are fixed in signoff/sardoal_dpd_1200.limits.toml, and the constraints of both grades read their
