@@ -65,6 +65,8 @@ Open, each listed in `signoff/pending` or in `runs/`:
 - the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time, and keep only the
   late clock-to-output, so hold at SoC registers behind the outputs reads 16 to 60 ps too good at SS; release 1.2's
   models correct both
+- the 1.2 GHz grade, `sardoal_dpd_1200`, has its specification, limits, study and plan, and is not yet closed (section
+  1.2 GHz grade below)
 
 ## Hand-off
 
@@ -200,6 +202,38 @@ Open:
   stages are released as they are; sign-off judges their results on its own export and passes (runs/clean4.rst).
 - No Liberty model of mode capture (the harness doesn't need one), and the shift models have no early companion.
 
+## 1.2 GHz grade: in preparation
+
+The SoC family also needs the block for radios that sample at 1.2 GS/s. The grade `sardoal_dpd_1200` is release 1.1's
+function implemented again for clk_root at 833.333 ps, as a drop-in with the same outline, pins, macros and scan
+ports (doc/specification.rst, section Speed grade 1.2 GHz). Its limits are signoff/sardoal_dpd_1200.limits.toml, and
+signoff/sardoal_dpd_1200.toml is for now a study configuration: release 1.1's RTL and testbench at the grade's periods,
+on release 1.1's routed database, in `func`, `shift` and `capture`. The grade changes no RTL and no released result.
+
+Done, with the run that shows it:
+- The constraints take their periods, uncertainty, port budgets and crossing bound from one file a grade
+  (flow/sdc/grade_1062.tcl, grade_1200.tcl), picked by SARDOAL_GRADE. Releases 1.0, 1.1 and 1.2 read exactly the
+  constraints that they read before: all 21 of sign-off's effective SDC files (every mode and corner) hold the same
+  commands as in clean4 (scripts/compare_constraints.py, runs/grade_study1.rst).
+- The testbench takes clk_obs's nominal period from `+period_ns`. `make grade-bench` passes all twelve runs at
+  0.833333 ns on release 1.1's RTL, and releases 1.0 and 1.1 pass design and bench at 0.941176 ns with every figure
+  equal to runs/signoff.csv, coverage (97.8% lines, 97.0% branches) and mutants (29 of 30, 20 of 20) unchanged.
+- Sign-off's sdc, constrained, clocks and exceptions checks pass on the study database with the grade's constraints
+  (`--only timing`; its slack check fails, as the study expects).
+- The timing study, grade_study1 (runs/grade_study1.rst, recorded at `1b0571f`): release 1.1's routed database at
+  833 ps fails setup at SS only, in CORDIC B of the engine (-97.1 ps, 14 endpoints) and the engine clock gate's enable
+  (-68.3 ps); TT, FF, hold and the scan modes pass. A trial synthesis and placement at 833 ps has +16.0 ps at SS with
+  ideal clocks, 102,817 cells and 13.0% SLVT.
+- The grade's plan (doc/grade_1200.rst) and its design review (doc/design_review.rst, GR-1 to GR-11).
+
+Open:
+- The grade is not closed and not signed off. Its RTL change (the engine gate's enable register), the repair stage
+  after placement, the pin table of release 1.1 and the `make grade-1200` chain are planned, not built.
+- `grade_1200_macro_power` in signoff/pending: the grade's limits keep the 1.0625 GHz macro power for IR drop, so
+  sign-off's IR figure of the grade will read low (design review, GR-5).
+- The port shares of the grade's limits take 46 to 97 ps from the SoC's side of each port (GR-4), and the observation
+  FIFO's synchronizers have 200 ps less to resolve (GR-7). Both go into the grade's integration notes.
+
 ## Build
 
 The project needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
@@ -209,7 +243,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
 | `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
@@ -218,6 +252,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
+| `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), and the trial synthesis and placement with its timing at SS |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
@@ -229,7 +264,8 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | model/ | Python reference models: actuator, capture and basis, engine, PA and the float loop |
 | tests/tb/, tests/cases/ | the top-level testbench and its generated vectors with their generator |
 | tests/unit/ | unit benches |
-| flow/ | OpenROAD-flow-scripts configuration, constraints for `func` and `shift`, hook scripts, and the two ECO stages (flow/eco/) |
+| flow/ | OpenROAD-flow-scripts configuration, constraints for `func`, `shift` and `capture` with one file of figures for each speed grade, hook scripts, and the two ECO stages (flow/eco/) |
+| grade_1200/ | the 1.2 GHz grade: the design description of its configuration |
 | eco/swap_irq/ | release 1.1: the RTL and bench patches, the gate-level difference, its connections and the design description of the ECO's configuration |
 | scripts/ | own checks, view writers and pictures |
 | tests/scan/, tests/xprop/ | the scan shift simulation and the four-state reset simulation |
