@@ -133,6 +133,37 @@ The gate's enable starts at a clk_div2 leaf, 299.9 ps into its tree, and ends at
 box, about 108 ps from the clk_root port, against 92.8 ps of setup. Its logic is ``fit_due``, a 10-bit comparison of
 ``fit_count`` with ``fit_rows``, then ``engine_active`` and the gate's AND.
 
+The ten worst setup paths of every class at SS (fewer where the class has fewer endpoints) read as follows, from the
+study's func_SS result. VT counts the cells of all ten paths together. No path in any of these sets has a macro arc.
+
+=========================== ================= ======= ================= =========== ======================================
+Class                       Slack (ps)        Depth   VT (R / L / SL)   Wire share  Worst path
+=========================== ================= ======= ================= =========== ======================================
+clk_root to clk_root        +32.9 to +46.2    11-12   14 / 105 / 0      3.0-11.4%   actuator tap gain_i to imaginary_rows
+clk_div2 to clk_div2        +577.7 to +592.4  13      40 / 90 / 0       10.3-11.4%  FIFO write pointer sync to capture
+clk_div4 to clk_div4        -97.1 to -65.5    57      40 / 530 / 0      9.0-9.1%    rotator b_tag_q[1] to b_x_q[2]
+clk_obs to clk_obs          +1,126.0 to       6       11 / 49 / 0       3.0-5.0%    FIFO wr_binary to storage
+                            +1,137.6
+clk_root to clk_div2        +21.3 to +92.8    8-10    46 / 30 / 10      22.8-25.4%  div2_rst_n to FIFO rd_gray
+clk_root to clk_div4        +93.5 to +95.4    7       40 / 30 / 0       12.1-12.9%  div2_rst_n to solver point
+clk_div4 to clk_root (3)    +479.6 to +582.7  2-4     9 / 0 / 0         1.7-2.4%    swap_request to actuator bank
+clk_div2 to clk_div4        +69.9 to +80.6    27      60 / 210 / 0      7.9-8.4%    u_regs/forget_k to rotator out_x_re
+clk_div4 to clk_div2        +970.0 to         8-11    20 / 60 / 4       2.5-6.0%    rotator b_valid_q to axi_rdata
+                            +1,021.9
+clk_obs to clk_div2         +280.4 to +289.6  8       24 / 56 / 0       2.3-2.8%    FIFO storage to capture obs_wdata
+clk_div2 to clk_obs (4)     +670.3 to +691.3  2       4 / 4 / 0         0.3-0.5%    rd_binary to read pointer sync
+gate enables (6, one each)  -68.3 to +469.2   1-11    3 / 18 / 2        1.6-10.0%   fit_rows to u_gate_div4_engine
+tx_in                       +146.3 to +156.5  5       30 / 20 / 0       6.4-7.0%    tx_in_valid to sample_stage
+pt_in                       +89.8 to +103.8   6       50 / 10 / 0       4.6-7.2%    pt_in_data to west_data
+dac_out                     +184.7 to +223.0  2-3     10 / 11 / 0       0.9-6.8%    dac_out_data register to pin
+pt_out                      +170.9 to +187.8  2       10 / 10 / 0       1.6-4.1%    pt_out_data register to pin
+obs_in                      +701.7 to +737.9  4-6     29 / 20 / 0       1.5-4.4%    obs_in_valid to FIFO wr_binary
+AXI4-Lite inputs            +343.3 to +393.8  8-9     58 / 27 / 0       5.0-14.3%   axi_wvalid to request_aligned
+AXI4-Lite outputs, irq      +675.6 to +722.5  2-3     12 / 14 / 0       0.9-3.3%    write_ready to axi_wready
+scan_in, scan_out (8, 8)    +148.5 to +754.9  1-7     27 / 17 / 0       2.7-65.1%   scan_in[3] to engine queue entry
+rst_n, obs_rst_n (9)        +452.5 to +831.9  1-6     24 / 9 / 0        8.2-24.6%   obs_rst_n to its reset synchronizer
+=========================== ================= ======= ================= =========== ======================================
+
 Trial placement at 833 ps
 -------------------------
 
