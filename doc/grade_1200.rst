@@ -60,8 +60,10 @@ flow therefore adds a stage of its own between placement and the tree, which:
 * writes its result back as the placed database, which the tree step reads.
 
 Setup repair after the tree then runs as in release 1.0's flow, and the SLVT share is checked after the tree by
-``layout-check`` against the specification's 28% (13.0% at the trial's placement). The expected figures are at least
-+141 ps on the rotator at placement and +60 ps at SS after routing, with the SLVT share under 20%.
+``layout-check`` against the specification's 28%. The stage was tried on the trial's placement (runs/grade_study1.rst,
+``make grade-trial-repair``). It swapped 30 cells to SLVT and upsized one, which lifted clk_div4 from +16.0 to
++132.1 ps at placement with the SLVT share at 13.03%. The expected figure after routing is therefore about +51 ps on the
+rotator at SS, with the SLVT share under 20%.
 
 If the flow fix falls short, the RTL fix is to spread B's 16 micro-rotations over five stages (4, 3, 3, 3, 3) instead of
 four. The rotator's stage count is one parameter for A and B today (``STAGES = ITERATIONS / PER_STAGE``), so B needs a
@@ -83,7 +85,9 @@ through 11 cells (559 ps of cells, 51 ps of wire) and ends at the latch of the c
 The launch is at a clk_div2 leaf, 300 ps into its tree, and the capture is at the gate's clock pin, about 108 ps from
 the clk_root port, so the path loses about 190 ps of the period to the divided tree's insertion before the gate's 93 ps
 of setup. At 941 ps this was the worst path of release 1.0 (+35.7 ps). At placement it had +211.5 ps and lost about
-176 ps to the tree, and the trial's +112.9 ps therefore comes to about -63 ps once the tree is built.
+176 ps to the tree, and the trial's +112.9 ps therefore comes to about -63 ps once the tree is built. The repair stage
+above lifts it to +164.4 ps at placement, which still comes to about -12 ps after the tree, so the path needs a change
+of structure.
 
 The fix is in the RTL. A new clk_root register in dpd_clocks, ``engine_active_q``, loads ``engine_active`` on the
 clk_root edge at which ``phase`` goes from 2 to 3 and is cleared by ``root_reset``. The gate's enable becomes

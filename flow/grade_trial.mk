@@ -23,7 +23,8 @@ GRADE_TRIAL_MAKE = SARDOAL_GRADE=$(GRADE_TRIAL_GRADE) $(MAKE) --no-print-directo
 GRADE_TRIAL_FILES = FLOW_WORK=$(GRADE_TRIAL_WORK) FLOW_VARIANT=$(GRADE_TRIAL_VARIANT)
 GRADE_TRIAL_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: grade-trial-synth grade-trial-place grade-trial-check grade-trial-image grade-trial-timing
+.PHONY: grade-trial-synth grade-trial-place grade-trial-check grade-trial-image grade-trial-timing \
+  grade-trial-repair grade-trial-repair-timing
 
 grade-trial-synth: swap-src
 	$(GRADE_TRIAL_MAKE) synth
@@ -43,3 +44,17 @@ grade-trial-image:
 grade-trial-timing:
 	$(GRADE_TRIAL_SUBMAKE) grade-study-sta-place GRADE_STUDY_GRADE=$(GRADE_TRIAL_GRADE) \
 	  GRADE_STUDY_PLACE_ODB=$(GRADE_TRIAL_RESULTS)/3_place.odb GRADE_STUDY_OUT=$(GRADE_TRIAL_WORK)/sta
+
+# The planned repair stage after placement: setup repair with a 140 ps margin and VT swap, then VT
+# recovery, written beside the placed database as 3_place_repair.odb
+GRADE_TRIAL_REPAIR_MARGIN = 140
+# ORFS's run target pipes its log through tee, so the stage is judged by the database that it writes.
+grade-trial-repair:
+	rm -f $(GRADE_TRIAL_RESULTS)/3_place_repair.odb
+	GRADE_REPAIR_MARGIN=$(GRADE_TRIAL_REPAIR_MARGIN) GRADE_REPAIR_OUTPUT=3_place_repair.odb \
+	  $(GRADE_TRIAL_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/grade_place_repair.tcl RUN_LOG_NAME_STEM=grade_place_repair
+	test -s $(GRADE_TRIAL_RESULTS)/3_place_repair.odb
+
+grade-trial-repair-timing:
+	$(GRADE_TRIAL_SUBMAKE) grade-study-sta-place GRADE_STUDY_GRADE=$(GRADE_TRIAL_GRADE) \
+	  GRADE_STUDY_PLACE_ODB=$(GRADE_TRIAL_RESULTS)/3_place_repair.odb GRADE_STUDY_OUT=$(GRADE_TRIAL_WORK)/sta_repair

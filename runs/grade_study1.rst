@@ -212,17 +212,47 @@ CORDIC B (``b_tag_q[1][6]`` to ``b_y_q[2][29]``, 57 cells, 3 RVT and 54 LVT), no
 gate's enable fell from +211.5 ps at placement to +35.7 ps at sign-off, about 176 ps lost to the tree. The same loss
 puts the trial's +112.9 ps at about -63 ps.
 
+Repair stage on the trial placement
+-----------------------------------
+
+The plan's repair stage after placement (scripts/grade_place_repair.tcl, ``make grade-trial-repair``) was then tried on
+the trial's placed database: setup repair with a 140 ps margin and VT swap, VT recovery, detailed placement, written
+beside it as 3_place_repair.odb. It ran in 1 min 20 s at eight threads, and a second run gave the same figures::
+
+    grade_place_repair before: worst setup 16.0 ps, SLVT 13370 of 102817 cells, 13.00%
+    [INFO RSZ-0094] Found 164 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 31 instances: 1 up, 0 up match, 0 down, 30 VT
+    grade_place_repair repaired: worst setup 140.6 ps, SLVT 13399 of 102817 cells, 13.03%
+    VT recovery: 13399 SLVT of 102817 cells, worst setup slack 140.6 ps
+    grade_place_repair final: worst setup 132.1 ps, SLVT 13399 of 102817 cells, 13.03%
+
+============================================= ============= ==============
+Class (func, SS, ideal clocks, placement)     Before (ps)   After (ps)
+============================================= ============= ==============
+clk_div4 to clk_div4                          +16.0         +132.1
+clk_root to clk_root                          +104.0        +140.1
+clk_root to clk_div2, clk_root to clk_div4    +74.1, +106.6 +138.8, +139.3
+clk_div2 to clk_div4                          +227.5        +220.6
+enable of u_gate_div4_engine                  +112.9        +164.4
+worst hold                                    +13.8         +13.8
+============================================= ============= ==============
+
+Thirty VT swaps and one upsize are enough, so the rotator's shortfall is a matter of threshold voltage and the SLVT share
+hardly moves. The stage loses 8.5 ps between the repair and the legalized database. With the 81 ps that the tree and
+routing took from the rotator at 941 ps, +132.1 ps projects to about +51 ps after routing. The engine gate's enable,
++164.4 ps here, projects to about -12 ps after the tree, so its RTL fix stays in the plan.
+
 What follows
 ------------
 
-The causes and fixes are in the grade's plan (doc/grade_1200.rst). The rotator is a flow fix (setup repair with VT swap
-after placement) and the engine gate's enable an RTL fix (a clk_root register in front of the gate).
+The causes and fixes are in the grade's plan (doc/grade_1200.rst). The rotator is a flow fix (the repair stage above,
+ahead of the tree) and the engine gate's enable an RTL fix (a clk_root register in front of the gate).
 
 Not run, or not shown
 ---------------------
 
-* The trial stopped at placement. No clock tree, routing or sign-off was run on it, and TT, FF, ``shift`` and
-  ``capture`` were not timed on it.
+* The trial stopped at placement and its repair stage. No clock tree, routing or sign-off was run on it, and TT, FF,
+  ``shift`` and ``capture`` were not timed on it. The figures after the tree are projections from release 1.0's losses.
 * In the mode without extraction, the launch, cell and wire columns of grade_paths.tcl are wrong for paths launched by
   clk_root (ideal clocks). Slack, depth, VT mix and macro arcs are right. The trial's tables above use only those.
 * The session's own detection of an unclassified endpoint was not seen to fail on a bad input. The summary's refusal of

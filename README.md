@@ -223,7 +223,8 @@ Done, with the run that shows it:
 - The timing study, grade_study1 (runs/grade_study1.rst, recorded at `1b0571f`): release 1.1's routed database at
   833 ps fails setup at SS only, in CORDIC B of the engine (-97.1 ps, 14 endpoints) and the engine clock gate's enable
   (-68.3 ps); TT, FF, hold and the scan modes pass. A trial synthesis and placement at 833 ps has +16.0 ps at SS with
-  ideal clocks, 102,817 cells and 13.0% SLVT.
+  ideal clocks, 102,817 cells and 13.0% SLVT. The plan's repair stage after placement (`make grade-trial-repair`)
+  lifts it to +132.1 ps with 30 VT swaps and one upsize, at 13.03% SLVT.
 - The grade's plan (doc/grade_1200.rst) and its design review (doc/design_review.rst, GR-1 to GR-11).
 
 Open:
@@ -252,7 +253,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
-| `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), and the trial synthesis and placement with its timing at SS |
+| `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
