@@ -220,7 +220,8 @@ Done, with the run that shows it:
   equal to runs/signoff.csv, coverage (97.8% lines, 97.0% branches) and mutants (29 of 30, 20 of 20) unchanged.
 - Sign-off's sdc, constrained, clocks and exceptions checks pass on the study database with the grade's constraints
   (`--only timing`; its slack check fails, as the study expects).
-- The timing study, grade_study1 (runs/grade_study1.rst, recorded at `1b0571f`): release 1.1's routed database at
+- The timing study, grade_study1 (runs/grade_study1.rst, recorded at `1b0571f`, with the repair stage added at
+  `3d73458`): release 1.1's routed database at
   833 ps fails setup at SS only, in CORDIC B of the engine (-97.1 ps, 14 endpoints) and the engine clock gate's enable
   (-68.3 ps); TT, FF, hold and the scan modes pass. A trial synthesis and placement at 833 ps has +16.0 ps at SS with
   ideal clocks, 102,817 cells and 13.0% SLVT. The plan's repair stage after placement (`make grade-trial-repair`)
