@@ -25,6 +25,10 @@ Release     Modes and corners   Result
             capture; SS, TT, FF
 =========== =================== ===================================================================
 
+The flow reads the same figures too. In a CI run of ``d8f8324`` from a fresh clone (``bash .ci/run`` with an empty HOME,
+14 steps passed, 0 failed, in 25 minutes), the flow's floorplan, global placement and detailed placement databases of
+release 1.0 are byte for byte those of clean4 (sha1 314a8d83, cd17749a and c288e5bf).
+
 The comparison refuses the grade's own constraints as its bad input (``FAIL func SS: 770 commands only before, 770 only
 after``, beginning with the two clock periods).
 
