@@ -14,11 +14,12 @@ ir_drop_pct = 3.0
 [routing]
 top_layer = "M7"
 
-# Macro power added for the IR-drop analysis
+# Macro power added for the IR-drop analysis: the 1.0625 GHz grade's 2.5, 2.0 and 0.6 mW, scaled by the
+# clock ratio 1.2 / 1.0625, since each macro is read every cycle of its clock
 [power]
-macro_mw.fakeregfile_64x64 = 2.5
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_128x64 = 0.6
+macro_mw.fakeregfile_64x64 = 2.83
+macro_mw.fakeram_256x64 = 2.26
+macro_mw.fakeram7_128x64 = 0.68
 
 # Bound on the asynchronous crossings and reset inputs: one clk_root period
 [timing]
