@@ -13,6 +13,10 @@ include flow/models.mk
 include flow/eco.mk
 include flow/swap_irq.mk
 include flow/grade_trial.mk
+include flow/grade_1200.mk
+include flow/grade_assert.mk
+include flow/grade_own.mk
+include flow/grade_handoff.mk
 include flow/capture_timing.mk
 include flow/grade_study.mk
 include flow/crossings.mk
@@ -39,7 +43,7 @@ swap-bench: swap-src
 
 # Bench of the 1.2 GHz grade, on release 1.1's patched copy at the grade's periods
 GRADE_CONFIG = signoff/sardoal_dpd_1200.toml
-grade-bench: swap-src
+grade-bench: grade-src
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
 
 # Bench, coverage and mutants as CI runs them

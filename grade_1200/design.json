@@ -1,7 +1,7 @@
 {
   "top": "sardoal_dpd",
   "files": [
-    "build/eco/swap_irq/src/rtl/*.sv"
+    "build/grade_1200/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,10 +36,10 @@
   "bench": {
     "top": "sardoal_dpd_tb",
     "files": [
-      "build/eco/swap_irq/src/tests/tb/sardoal_dpd_tb.sv"
+      "build/grade_1200/src/tests/tb/sardoal_dpd_tb.sv"
     ],
     "inc": [
-      "build/eco/swap_irq/src/tests/tb"
+      "build/grade_1200/src/tests/tb"
     ],
     "data": [
       "tests/cases"
