@@ -1,7 +1,13 @@
 # Setup repair of the placed database with a margin, ahead of the clock tree
 
+# GRADE_REPAIR_INPUT names the placed database (3_place.odb unless set); the grade's flow gives it
+# the detailed placement's own database, so that the stage always starts from placement.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+if {[info exists ::env(GRADE_REPAIR_INPUT)]} {
+  load_design $::env(GRADE_REPAIR_INPUT) 3_place.sdc
+} else {
+  load_design 3_place.odb 3_place.sdc
+}
 estimate_parasitics -placement
 
 set margin $::env(GRADE_REPAIR_MARGIN)

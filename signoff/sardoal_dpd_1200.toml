@@ -2,14 +2,23 @@ include = "signoff/sardoal_dpd_1200.limits.toml"
 design = "grade_1200/design.json"
 patience = 4
 
-# Study configuration of the 1.2 GHz grade: release 1.1's RTL and testbench (the patched copy that
-# make swap-src writes) at the grade's periods, on release 1.1's routed database. The database was
-# built for 941 ps, so its timing shows where the structure is short, and only the function checks
-# and the constraint checks (sdc, constrained) are expected to pass.
+# The 1.2 GHz grade: release 1.1's function with the grade's RTL change, built by make grade-gds
+# into build/grade_1200. -D variant=NAME judges another variant of the grade's flow, such as the
+# ECO of the routed database.
+[vars]
+variant = "grade_1200"
+
 [files]
-synth = "build/flow/results/asap7/sardoal_dpd/swap_irq/1_2_yosys.v"
-odb = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.odb"
-gds = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.gds"
+synth = "build/grade_1200/flow/results/asap7/sardoal_dpd/grade_1200/1_2_yosys.v"
+odb = "build/grade_1200/flow/results/asap7/sardoal_dpd/$variant/6_final.odb"
+gds = "build/grade_1200/flow/results/asap7/sardoal_dpd/$variant/6_final.gds"
+
+# The grade is a drop-in for release 1.1, so the SoC sees the same outline, ports and pins.
+[frozen]
+start = "build/flow/results/asap7/sardoal_dpd/swap_irq/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+except = []
+reason = "the 1.2 GHz grade replaces release 1.1 in the SoC without a change to its floorplan, so its ports, pins, pin order and outline are release 1.1's; cells and wires are its own"
 
 [[mode]]
 name = "func"
@@ -94,3 +103,22 @@ scheme = "reset"
 from = ["obs_rst_n"]
 modes = ["func"]
 reason = "observation reset into the reset synchronizers of clk_obs and the FIFO read side"
+
+# Targets of the grade beyond its limits: the period and crossing bound of the grade, and the
+# engine's row rate and forward latency of release 1.1, which the grade's RTL change keeps
+[[goal]]
+figure = "period_ns"
+max = 0.833333
+
+[[goal]]
+figure = "max_delays_ns"
+max = 0.833
+
+[[goal]]
+figure = "bench_engine_cycles_per_row"
+max = 224
+
+[[goal]]
+figure = "bench_forward_latency_cycles"
+min = 13
+max = 13

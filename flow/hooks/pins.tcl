@@ -56,4 +56,28 @@ proc sardoal_constrain_pins {} {
     [expr {$middle + 0.3 * $width}]
 }
 
-sardoal_constrain_pins
+# With SARDOAL_PIN_TABLE set, every signal port is placed and fixed from that table instead (the
+# 1.2 GHz grade keeps release 1.1's pins), and a port that the table leaves out stops the flow.
+proc sardoal_place_pin_table {table} {
+  source $table
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [[lindex $bpins 0] getPlacementStatus] ne "FIRM"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 904 "pin table $table leaves [llength $missing] ports unplaced: [lrange $missing 0 9]"
+  }
+  puts "pins from $table: every signal port placed and fixed"
+}
+
+if {[info exists ::env(SARDOAL_PIN_TABLE)] && $::env(SARDOAL_PIN_TABLE) ne ""} {
+  sardoal_place_pin_table $::env(SARDOAL_PIN_TABLE)
+} else {
+  sardoal_constrain_pins
+}

@@ -15,6 +15,8 @@
 # with.
 
 source $::env(SARDOAL_FLOW_DIR)/hooks/common.tcl
+# The build clocks take clk_root's period from the speed grade's file, as the constraints do.
+source $::env(SARDOAL_FLOW_DIR)/sdc/grade.tcl
 
 proc sardoal_detach_macro_clocks {} {
   set ::sardoal_macro_clocks {}
@@ -63,7 +65,7 @@ proc sardoal_gate_nets {} {
     set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
     if {![sta::is_clock_src $pin]} {
       set name "build_[llength $::sardoal_build_clocks]"
-      create_clock -name $name -period 941.176 $pin
+      create_clock -name $name -period $::root_period $pin
       lappend ::sardoal_build_clocks $name
     }
   }
