@@ -132,3 +132,116 @@ GRADE_FINAL = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_FINAL_VARIANT)
 GRADE_CHAINS ?= $(GRADE_RESULTS)/scan_chains.txt
 GRADE_PLAN ?= $(GRADE_OBJECTS)/sardoal_floorplan.json
 GRADE_SIGNOFF ?= $(BUILD)/signoff/grade_1200
+
+# Sign-off's extraction and timing of the grade's flow result, whose export and parasitics the ECO
+# of the routed database reads. Its verdict is not taken, since the ECO has work to do.
+grade-flow-timing:
+	-SARDOAL_GRADE=1200 signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_VARIANT) \
+	  --only parasitics,slack --out $(BUILD)/signoff/grade_1200_flow
+
+# Full sign-off of the grade's final database, with [frozen] against release 1.1
+grade-signoff:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_FINAL_VARIANT) $(SIGNOFF_RECORD) \
+	  --out $(GRADE_SIGNOFF)
+.PHONY: grade-flow-timing grade-signoff
+
+# ECO of the routed database, as a flow variant of its own: setup at SS in mode func (when
+# GRADE_ECO_SETUP_MARGIN is set), then hold at FF in mode shift with the routing, on sign-off's
+# export of the flow's result and its extraction (make grade-flow-timing). The ECO's database
+# stands in for the fill stage, so the variant's final report and GDS steps run on it.
+GRADE_ECO_VARIANT = grade_1200_eco
+GRADE_ECO_RESULTS = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
+GRADE_ECO_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
+GRADE_ECO_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
+GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/grade_1200_flow
+GRADE_ECO_SETUP_MARGIN ?=
+GRADE_ECO_HOLD_MARGIN ?= 15
+grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
+  SARDOAL_GRADE=1200 SARDOAL_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  ECO_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl ECO_REPORTS=$(GRADE_ECO_REPORTS) \
+  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(ECO_FILL_CELLS)' $(1) \
+  openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/grade_eco.tcl \
+  > $(GRADE_ECO_LOGS)/$(2).log 2>&1; status=$$?; grep '^ECO' $(GRADE_ECO_LOGS)/$(2).log; test $$status -eq 0
+grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) \
+  ECO_DATABASE=$(GRADE_FLOW_SIGNOFF)/layout/final.odb ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/SS.spef \
+  ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/SS/sta.tcl ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc \
+  ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_setup.odb ECO_TOUCHED=$(GRADE_ECO_REPORTS)/setup_nets.txt
+grade_eco_hold = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
+  ECO_DATABASE=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_RESULTS)/6_0_setup.odb,$(GRADE_FLOW_SIGNOFF)/layout/final.odb) \
+  ECO_CHANGED_NETS=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_REPORTS)/setup_nets.txt) \
+  ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/shift/FF/sta.tcl \
+  ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
+  ECO_TOUCHED=$(GRADE_ECO_REPORTS)/eco_nets.txt
+
+.PHONY: grade-eco grade-eco-bad
+grade-eco:
+	test -f $(GRADE_FLOW_SIGNOFF)/layout/final.odb
+	$(if $(GRADE_ECO_SETUP_MARGIN),$(call grade_eco_session,$(grade_eco_setup),6_0_setup))
+	$(call grade_eco_session,$(grade_eco_hold),6_0_hold)
+	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
+	$(GRADE_MAKE) FLOW_VARIANT=$(GRADE_ECO_VARIANT) do-6_report do-gds
+	$(call grade_period,../$(GRADE_ECO_VARIANT)/6_final.sdc)
+
+# The ECO must stop on the flow's own database, whose escaped names the extraction does not match.
+grade-eco-bad:
+	if $(call grade_eco_session,$(grade_eco_hold) ECO_DATABASE=$(GRADE_RESULTS)/6_final.odb \
+	  ECO_OUT=$(GRADE_ECO_RESULTS)/bad.odb ECO_TOUCHED=$(GRADE_ECO_REPORTS)/bad_nets.txt,6_0_bad); then \
+	  echo "grade_eco passed the flow's database"; exit 1; fi
+	grep -E '^ECO FAIL annotation: driver clkbuf_.*u_passthrough.*has no extracted wire' $(GRADE_ECO_LOGS)/6_0_bad.log | head -3 | grep .
+	grep '^ECO stop:' $(GRADE_ECO_LOGS)/6_0_bad.log
+	test ! -f $(GRADE_ECO_RESULTS)/bad.odb
+
+# The grade from a clean checkout, at one commit. Two lanes side by side: release 1.0's flow at its
+# eight threads, its timing, hold ECO and extraction, and release 1.1's ECO, which give the start
+# of sign-off's [frozen] check; and the grade's flow at six threads, sign-off's timing of its result
+# and the grade's ECO. Then the grade's full sign-off, and its own checks and hand-off side by side.
+# Each step writes a log of its own in build/grade_1200/logs, printed when its lane ends.
+GRADE_CHAIN_LOGS = $(GRADE_BUILD)/logs
+GRADE_CHAIN_STEPS = release_lane grade_lane grade_signoff grade_own grade_handoff grade_crossings grade_capture
+grade_stamp = echo "=== `date -u +%H:%M:%S` $(1)"
+grade_side = ( $(MAKE) --no-print-directory $(1) > $(GRADE_CHAIN_LOGS)/$(2).log 2>&1; echo $$? > $(GRADE_CHAIN_LOGS)/$(2).status ) &
+grade_show = tail -40 $(GRADE_CHAIN_LOGS)/$(1).log; echo "=== $(1) exit `cat $(GRADE_CHAIN_LOGS)/$(1).status`"
+
+.PHONY: grade-1200 grade-release-lane grade-lane
+grade-release-lane:
+	@$(call grade_stamp,release 1.0 flow)
+	$(MAKE) --no-print-directory gds
+	@$(call grade_stamp,timing of release 1.0's flow result)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics,slack --out $(BUILD)/signoff/full
+	@$(call grade_stamp,hold ECO of release 1.0)
+	$(MAKE) --no-print-directory eco
+	@$(call grade_stamp,extraction and timing of release 1.0)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only parasitics,slack --out $(BUILD)/signoff/eco
+	@$(call grade_stamp,ECO of release 1.1)
+	$(MAKE) --no-print-directory swap-eco
+	@$(call grade_stamp,end of the release lane)
+
+grade-lane:
+	@$(call grade_stamp,grade flow)
+	$(MAKE) --no-print-directory grade-gds
+	@$(call grade_stamp,timing of the grade's flow result)
+	$(MAKE) --no-print-directory grade-flow-timing
+	@$(call grade_stamp,grade ECO)
+	$(MAKE) --no-print-directory grade-eco grade-eco-bad
+	@$(call grade_stamp,end of the grade lane)
+
+grade-1200:
+	@rm -rf $(GRADE_CHAIN_LOGS); mkdir -p $(GRADE_CHAIN_LOGS)
+	@$(call grade_stamp,release lane beside the grade lane)
+	@$(call grade_side,grade-release-lane,release_lane) $(call grade_side,grade-lane,grade_lane) \
+	wait; $(call grade_show,release_lane); $(call grade_show,grade_lane)
+	@$(call grade_stamp,sign-off of the grade)
+	@if [ `cat $(GRADE_CHAIN_LOGS)/release_lane.status``cat $(GRADE_CHAIN_LOGS)/grade_lane.status` = 00 ]; then \
+	  $(MAKE) --no-print-directory grade-signoff GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT) > $(GRADE_CHAIN_LOGS)/grade_signoff.log 2>&1; \
+	  echo $$? > $(GRADE_CHAIN_LOGS)/grade_signoff.status; else echo 1 > $(GRADE_CHAIN_LOGS)/grade_signoff.status; fi; \
+	$(call grade_show,grade_signoff)
+	@$(call grade_stamp,own checks and hand-off of the grade)
+	@$(call grade_side,grade-own GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT),grade_own) \
+	$(call grade_side,grade-handoff GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT),grade_handoff) \
+	$(call grade_side,grade-crossings GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT),grade_crossings) \
+	$(call grade_side,grade-cap-analysis GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT),grade_capture) \
+	wait; for step in grade_own grade_handoff grade_crossings grade_capture; do $(call grade_show,$$step); done
+	@$(call grade_stamp,end)
+	@cd $(GRADE_CHAIN_LOGS) && for step in $(GRADE_CHAIN_STEPS); do echo "$$step exit `cat $$step.status`"; done; \
+	test `cat $(addsuffix .status,$(GRADE_CHAIN_STEPS)) | tr -d '0\n' | wc -c` -eq 0

@@ -16,7 +16,7 @@
 
 source $::env(SARDOAL_FLOW_DIR)/hooks/common.tcl
 # The build clocks take clk_root's period from the speed grade's file, as the constraints do.
-source $::env(SARDOAL_FLOW_DIR)/sdc/grade.tcl
+uplevel #0 [list source $::env(SARDOAL_FLOW_DIR)/sdc/grade.tcl]
 
 proc sardoal_detach_macro_clocks {} {
   set ::sardoal_macro_clocks {}

@@ -1,0 +1,151 @@
+# ECO of the 1.2 GHz grade's routed database, one corner a session (ECO_KIND setup at SS or hold at
+# FF). Every session opens sign-off's export of the database, or the setup session's result, with
+# sign-off's extraction, and stops before timing anything if the extraction leaves a loaded net of
+# the database without wires. A later session may list the nets that an earlier one changed
+# (ECO_CHANGED_NETS): those carry no extraction and are timed without wire. The hold session routes
+# the block again and writes the variant's fill database.
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "grade_eco: $name is not set"
+  }
+  return $::env($name)
+}
+
+set kind [setting ECO_KIND]
+if {$kind ni {setup hold}} {
+  error "grade_eco: ECO_KIND is $kind, not setup or hold"
+}
+
+# Libraries of sign-off's timing at this corner, since its copies of the sequential cells differ
+# from the kit's
+set handle [open [setting ECO_STA_TCL]]
+set script [read $handle]
+close $handle
+if {![regexp -line {^set ::so::libs (\[list .*\])$} $script -> libraries]} {
+  error "grade_eco: no library list in [setting ECO_STA_TCL]"
+}
+foreach file [subst $libraries] {
+  read_liberty $file
+}
+
+read_db [setting ECO_DATABASE]
+source [setting ECO_RC]
+source $::env(PLATFORM_DIR)/fastroute.tcl
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER [setting ECO_SPEF]] 1]
+read_spef [setting ECO_SPEF]
+sta::set_path_divider /
+
+# Annotation check
+source $::env(SARDOAL_ROOT)/scripts/annotation_check.tcl
+set changed {}
+if {[info exists ::env(ECO_CHANGED_NETS)] && $::env(ECO_CHANGED_NETS) ne ""} {
+  set handle [open $::env(ECO_CHANGED_NETS)]
+  foreach line [split [read $handle] \n] {
+    if {$line ne ""} {
+      dict set changed $line 1
+    }
+  }
+  close $handle
+}
+set failures {}
+set excused 0
+foreach failure [annotation_failures] {
+  if {[regexp {^driver (\S+) has no extracted wire} $failure -> driver]} {
+    set term [[ord::get_db_block] findITerm $driver]
+    if {$term eq "NULL"} {
+      set term [[ord::get_db_block] findBTerm $driver]
+    }
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && [dict exists $changed [[$term getNet] getName]]} {
+      incr excused
+      continue
+    }
+  }
+  lappend failures $failure
+}
+if {[llength $failures]} {
+  foreach line [lrange $failures 0 19] {
+    puts "ECO FAIL annotation: $line"
+  }
+  puts "ECO stop: [llength $failures] failures of the annotation of [setting ECO_SPEF] on [setting ECO_DATABASE]"
+  exit 1
+}
+puts "ECO annotation: every loaded net carries the extraction, but $excused nets that an earlier session changed"
+
+set ::clock_tree_built 1
+read_sdc [setting ECO_SDC]
+set_propagated_clock [all_clocks]
+set_dont_use [setting DONT_USE_CELLS]
+
+proc timing_line {label} {
+  puts [format "ECO %s %s: setup %.1f ps (%d misses), hold %.1f ps (%d misses)" $label $::kind \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+}
+timing_line start
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$kind eq "setup"} {
+  repair_timing -setup -setup_margin [setting ECO_MARGIN] -verbose
+} else {
+  repair_timing -hold -hold_margin [setting ECO_MARGIN] -verbose
+}
+detailed_placement
+timing_line repaired
+
+# Nets on new, moved or resized cells
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets on new, moved or resized cells"
+set handle [open [setting ECO_TOUCHED] w]
+foreach name [lsort [dict keys [dict merge $changed $touched]]] {
+  puts $handle $name
+}
+close $handle
+
+# The setup session keeps the old wires and updates the global routes of the nets that it
+# changed, which the hold session's router follows.
+global_route -end_incremental
+if {$kind eq "setup"} {
+  write_db [setting ECO_OUT]
+  exit 0
+}
+
+# Routing only the touched nets stopped in release 1.0's hold ECO with DRT-1231 on untouched cells
+# beside them, so every signal wire is removed and the router takes the block again along the
+# global routes.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr signal_nets
+}
+puts "ECO: $signal_nets nets to route again"
+detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+write_db [setting ECO_OUT]
