@@ -98,14 +98,16 @@ offset.
 Coefficient engine rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine must absorb one row in at most 240 clk_div4 cycles. A pipelined complex Givens rotator does the work, with the
-91 off-diagonal complex entries of R in one single-port 128x64 macro, and each row needs 182 port cycles (one read and one
-write per entry). At SS a 34-bit vectoring CORDIC iteration takes about 410 ps, so a 3,765 ps clk_div4 stage holds seven
-iterations and the rotator latency D is about 13 cycles. Processed one after another, the 14 steps of a row would need
-14 (D + 1) = 196 cycles plus the fill, which lands on the limit. Rows are therefore overlapped so that the port alone sets
-the rate, and we budget 200 cycles a row, about 17% under the limit. The schedule and the exact value of D are in
-doc/engine.rst. The capture unit must produce a row in at most 100 clk_div2 cycles (50 clk_div4 cycles), well inside the
-engine's rate.
+The engine must absorb one row in at most 240 clk_div4 cycles. A pipelined complex Givens rotator does the work, with
+the 91 off-diagonal complex entries of R and the 14 entries of the right-hand side z in one single-port 128x64 macro,
+and each row needs 210 port cycles (one read and one write per entry). At SS a 34-bit vectoring CORDIC iteration takes
+about 410 ps, so a 3,765 ps clk_div4 stage holds seven iterations and the rotator latency D is about 13 cycles.
+Processed one after another, the 14 steps of a row would need 14 (D + 1) = 196 cycles plus the fill, which lands on the
+limit. Rows are therefore overlapped, and the rate is then set by the real CORDIC of the Givens step (CORDIC B), which
+the real and imaginary parts share. It takes two cycles for every element but the leading one of each step, 224 cycles a
+row, which is about 7% under the limit and leaves the port's 210 cycles inside it. The schedule and the exact value of D
+are in doc/engine.rst. The capture unit must produce a row in at most 100 clk_div2 cycles (50 clk_div4 cycles), well
+inside the engine's rate.
 
 Convergence
 ~~~~~~~~~~~
@@ -352,7 +354,7 @@ Static IR drop                          3% per rail
 Forward latency                         13 cycles, limit 14
 Pass-through latency                    exactly 2 cycles
 Actuator throughput                     one sample per clk_root cycle
-Engine rate                             200 clk_div4 cycles a row budgeted, limit 240
+Engine rate                             224 clk_div4 cycles a row, limit 240
 ======================================= ======================================================================
 
 Budgets and margins

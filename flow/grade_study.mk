@@ -17,12 +17,13 @@ GRADE_STUDY_THREADS ?= 1
 grade_study_libs = $(if $(filter shift capture,$(1)),$(call cap_libs,$(2)),$(call check_libs,$(2)))
 grade_study_grade = $(if $(1),SARDOAL_GRADE=$(1),env -u SARDOAL_GRADE)
 
-# One session: (mode, corner, result folder, grade, database, parasitics folder or empty, Liberty)
+# One session: (mode, corner, result folder, grade, database, parasitics folder or empty, Liberty,
+# constraints if not the mode's own)
 grade_study_session = mkdir -p $(3) && $(call grade_study_grade,$(strip $(4))) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   GRADE_PATHS_MODE=$(1) GRADE_PATHS_CORNER=$(2) GRADE_PATHS_ODB=$(strip $(5)) \
   GRADE_PATHS_SPEF=$(if $(strip $(6)),$(strip $(6))/$(2).spef) GRADE_PATHS_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl \
-  GRADE_PATHS_SDC=$(FLOW_ROOT)/flow/sdc/$(1).sdc GRADE_PATHS_LIBERTY='$(strip $(7))' \
+  GRADE_PATHS_SDC=$(or $(strip $(8)),$(FLOW_ROOT)/flow/sdc/$(1).sdc) GRADE_PATHS_LIBERTY='$(strip $(7))' \
   GRADE_PATHS_OUT=$(3) \
   openroad -exit -no_init -no_splash -threads $(GRADE_STUDY_THREADS) $(FLOW_ROOT)/scripts/grade_paths.tcl \
   > $(3)/$(1)_$(2).log 2>&1
@@ -31,7 +32,7 @@ grade_study_lines = grep -E '^(FAIL|Error|grade_paths)' $(1)/$(2).log
 GRADE_STUDY_SESSIONS = $(foreach mode,$(GRADE_STUDY_MODES),$(foreach corner,$(GRADE_STUDY_CORNERS),$(mode)_$(corner)))
 
 .PHONY: grade-study-sta grade-study-sta-bad grade-study-sta-released grade-study-sta-released-bad grade-study-sta-place \
-  grade-study-summary-bad
+  grade-study-unclassified-bad grade-study-ideal-bad grade-study-summary-bad
 
 # Every mode at SS, TT and FF, two sessions at a time, then the summary, which refuses a missing
 # session or class and any line that it can't read. The sessions run in a make of their own, so
@@ -92,6 +93,33 @@ grade-study-sta-place:
 	@$(call grade_study_session,func,SS,$(GRADE_STUDY_OUT)_place,$(GRADE_STUDY_GRADE),$(GRADE_STUDY_PLACE_ODB),,$(call check_libs,SS)); \
 	  status=$$?; grep -E '^(INFO func_SS (parasitics|setup:|hold:)|FAIL|Error|grade_paths)' $(GRADE_STUDY_OUT)_place/func_SS.log; \
 	  test $$status -eq 0
+
+# The session must fail when an endpoint's worst path is in no class. The bad constraints time scan_en
+# as a data input, which no class names, on the placed database because the classes do not depend
+# on the parasitics.
+GRADE_STUDY_UNCLASSIFIED_SDC ?= $(FLOW_ROOT)/tests/cases/func_scan_en_timed.sdc
+grade_study_unclassified = $(GRADE_STUDY_OUT)_unclassified_bad
+grade-study-unclassified-bad:
+	@if $(call grade_study_session,func,SS,$(grade_study_unclassified),$(GRADE_STUDY_GRADE),$(GRADE_STUDY_PLACE_ODB),, \
+	  $(call check_libs,SS),$(GRADE_STUDY_UNCLASSIFIED_SDC)); then \
+	  echo "grade_paths passed endpoints whose worst path starts at scan_en"; exit 1; fi
+	@$(call grade_study_lines,$(grade_study_unclassified),func_SS)
+	@grep -E '^FAIL func_SS setup: [0-9]+ endpoints whose worst path is in no class$$' $(grade_study_unclassified)/func_SS.log
+	@awk -F'\t' '$$1 == "unclassified" && $$2 == "setup" && $$4 == "scan_en" {found = 1} END {exit !found}' \
+	  $(grade_study_unclassified)/func_SS.tsv || { echo "no unclassified line from scan_en in func_SS.tsv"; exit 1; }
+	@if grep -qx end $(grade_study_unclassified)/func_SS.tsv; then echo "func_SS.tsv ends as a finished session"; exit 1; fi
+
+# With ideal clocks a path's launch is taken from its clock's edge, and the session must stop when
+# the constraints propagate a clock that it times as ideal.
+GRADE_STUDY_IDEAL_SDC ?= $(FLOW_ROOT)/tests/cases/func_clk_root_propagated.sdc
+grade_study_ideal = $(GRADE_STUDY_OUT)_ideal_bad
+grade-study-ideal-bad:
+	@if $(call grade_study_session,func,SS,$(grade_study_ideal),$(GRADE_STUDY_GRADE),$(GRADE_STUDY_PLACE_ODB),, \
+	  $(call check_libs,SS),$(GRADE_STUDY_IDEAL_SDC)); then \
+	  echo "grade_paths timed a propagated clk_root as ideal"; exit 1; fi
+	@$(call grade_study_lines,$(grade_study_ideal),func_SS)
+	@grep -E '^FAIL func_SS setup from clk_root: no ideal edge of the launch clock at .*\(clock prop\)' \
+	  $(grade_study_ideal)/func_SS.log
 
 # The summary must refuse a missing session, a missing class, an unclassified endpoint and a line
 # that it can't read, each in a copy of the study's results.

@@ -257,8 +257,11 @@ Not run, or not shown
 
 * The trial stopped at placement and its repair stage. No clock tree, routing or sign-off was run on it, and TT, FF,
   ``shift`` and ``capture`` were not timed on it. The figures after the tree are projections from release 1.0's losses.
-* In the mode without extraction, the launch, cell and wire columns of grade_paths.tcl are wrong for paths launched by
-  clk_root (ideal clocks). Slack, depth, VT mix and macro arcs are right. The trial's tables above use only those.
-* The session's own detection of an unclassified endpoint was not seen to fail on a bad input. The summary's refusal of
-  an unclassified line was.
+* In the mode without extraction, the launch, cell and wire columns of grade_paths.tcl were wrong for paths launched by
+  clk_root and clk_obs (ideal clocks), because the launch was taken at the clock pin instead of the clock edge. Slack,
+  depth, VT mix and macro arcs were right, and the trial's tables above use only those. The columns were fixed after
+  this record (the routed session's figures did not move), and ``make grade-study-ideal-bad`` shows the new guard fail.
+* The session's own detection of an unclassified endpoint was not seen to fail on a bad input in this record. It was
+  later, with ``make grade-study-unclassified-bad`` (scan_en timed as data: 8,287 endpoints in no class). The summary's
+  refusal of an unclassified line was seen here.
 * Macro arcs rest on the typical-only SRAM views, so their figures are estimates. None of the failing paths has one.

@@ -352,7 +352,18 @@ if {$mode ne "func"} {
       if {$clock_path eq "NULL"} {
         error "no clock arrival at [get_full_name $clock_pin]"
       }
-      set launch [expr {[$first arrival] - [$clock_path arrival]}]
+      set clock_arrival [$clock_path arrival]
+      # With ideal clocks the timer launches at the clock's edge, but the clock pin's arrival still
+      # carries the cells ahead of the tree (about 4 ns through the clk_root mux on a placed
+      # database). The edge time of the path's clock is taken instead.
+      if {$::clocks eq "ideal"} {
+        if {![regexp {(\S+) ([v^]) \(clock ideal\)} [$clock_path tag] -> launch_clock edge]
+            || $launch_clock ne [clock_name [get_property $end startpoint_clock]]} {
+          error "no ideal edge of the launch clock at [get_full_name $clock_pin] (tag [$clock_path tag])"
+        }
+        set clock_arrival [[get_clocks $launch_clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
+      }
+      set launch [expr {[$first arrival] - $clock_arrival}]
       if {[regexp {^fake} $start_cell]} {
         lappend macros "$start_cell clock to output"
       }
