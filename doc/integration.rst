@@ -454,3 +454,193 @@ each corner in a session of its own, and neither run has derates or uncertainty.
 between the flat slack without reconvergence credit and the flat slack with it, widened by 10 ps on each side for the
 input transition and the output wire. The table of the comparison at SS, TT and FF is in the release 1.2 hand-off document
 (doc/release_1_2/views.rst).
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade, ``sardoal_dpd_1200``, is release 1.1's function implemented again for clk_root at 833.333 ps
+(Sardoal-DPD specification, section Speed grade 1.2 GHz). It is a drop-in for release 1.1. The module name
+``sardoal_dpd``, the outline, every pin with its shape, layer and order, the six macros and the scan ports stay as they
+are, and sign-off's frozen check holds the grade's ports, pins, pin order and outline to release 1.1's database. A SoC
+floorplan made for release 1.1 therefore takes the grade as it is, and firmware sees the registers of release 1.1.
+Everything inside the outline is new, so the SoC takes a new set of views and must time the block again.
+
+=========================== ====================================== ============================================
+Item                        1.0625 GHz grade (releases 1.0 to 1.2)  1.2 GHz grade
+=========================== ====================================== ============================================
+clk_root                    1.0625 GHz (941.176 ps)                1.2 GHz (833.333 ps)
+axi_aclk                    531.25 MHz, high for 470.6 ps          600 MHz (1,666.667 ps), high for 416.7 ps
+clk_obs                     531.25 MHz nominal                     600 MHz nominal (1,666.667 ps)
+clk_scan                    100 MHz                                100 MHz
+Port budgets                table below                            table below, 46 to 97 ps shorter
+Forward latency             13 clk_root cycles, 12.2 ns            13 clk_root cycles, 10.8 ns
+Timing views                ``sardoal_dpd_*``                      ``sardoal_dpd_1200_*``, table below
+Netlist, SPEF, GDS, LEF     release 1.1's                          the grade's own, cell and macro ``sardoal_dpd``
+Scan chains                 release 1.1's order and lengths        the grade's own order and lengths
+Supply current at 0.7 V     about 71 mA                            about 80 mA (estimate, see below)
+=========================== ====================================== ============================================
+
+The latencies, the engine's row rate and the minimum reset lengths are counted in cycles and do not change. clk_obs
+keeps half the clk_root rate and must not run faster than 600 MHz. The bridge's uncertainty on axi_aclk becomes 50 ps for
+setup and 8 ps for hold, and the SoC constraints of section Liberty models hold as they are (``-edges {1 2 5}`` now gives
+416.7 ps high in 1,666.667 ps).
+
+Figures from the database
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port margins, the synchronizer paths, the supply current and the scan chains below rest on the grade's routed
+database and its sign-off. ``make grade-figures`` reads them (sign-off's export and extraction, behind the annotation
+check, sign-off's report.json and power table, and the chain file of the grade's flow) and writes the tables into
+build/grade_1200_figures. Until the grade's database is final, every such figure here is taken from release 1.1's routed
+database and sign-off (run clean4) timed with the grade's constraints, and is marked "release 1.1 at 1.2 GHz". These
+figures must be regenerated on the grade's own database before the grade is handed off.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget keeps the share of its clock's period that the 1.0625 GHz grade gives it, so the SoC loses between 46 and
+97 ps on its side of every port. Budgets count from the same references as above, every minimum delay is 0 ps, and the
+scan ports keep 40% of their clock's period in every mode.
+
+===========================  ===============  ============  ===============
+Ports                        1.0625 GHz (ps)  1.2 GHz (ps)  Difference (ps)
+===========================  ===============  ============  ===============
+tx_in_data, tx_in_valid      400.00           354.17        45.83
+pt_in_data, pt_in_valid      500.00           442.75        57.25
+dac_out_data, dac_out_valid  470.00           416.17        53.83
+pt_out_data, pt_out_valid    500.00           442.75        57.25
+obs_in_data, obs_in_valid    750.00           664.17        85.83
+AXI4-Lite inputs             850.00           752.67        97.33
+AXI4-Lite outputs and irq    850.00           752.67        97.33
+===========================  ===============  ============  ===============
+
+The block is meant to meet the 1.0625 GHz grade's budgets in picoseconds at the grade's clocks as well, so that a SoC
+whose side of a port cannot give up the difference can keep its old figure. Release 1.1 at 1.2 GHz meets them at every
+port. The table gives the worst setup slack of each class with the
+grade's budget at SS, and with the 1.0625 GHz budget at SS, TT and FF, which is the first figure less the difference
+above. Hold does not depend on the budgets, since every minimum delay is 0 ps. Input slack is taken with the port driven
+by BUFx4_ASAP7_75t_R and output slack with 5 fF on the port.
+
+==============================  ==============  ========================  ======  ======  ===========
+Ports (release 1.1 at 1.2 GHz)  Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
+==============================  ==============  ========================  ======  ======  ===========
+tx_in_data, tx_in_valid         +146.3          +100.5                    +196.4  +245.3  +20.8
+pt_in_data, pt_in_valid         +89.8           +32.5                     +128.4  +176.8  +12.7
+dac_out_data, dac_out_valid     +184.7          +130.9                    +201.2  +242.3  +48.1
+pt_out_data, pt_out_valid       +170.9          +113.7                    +169.3  +201.6  +57.0
+obs_in_data, obs_in_valid       +701.7          +615.9                    +695.4  +738.4  +30.0
+AXI4-Lite inputs                +343.3          +246.0                    +421.6  +510.6  +52.1
+AXI4-Lite outputs and irq       +675.6          +578.3                    +638.5  +671.5  +22.9
+==============================  ==============  ========================  ======  ======  ===========
+
+pt_in is the thinnest port, with +32.5 ps against the old budget at SS.
+
+Views
+~~~~~
+
+``make grade-handoff`` writes the grade's views from its final database into build/views_grade_1200, with the same
+contents, checks and model QA as release 1.2, and the document "Sardoal-DPD 1.2 GHz grade hand-off views". Every
+file name and Liberty library name carries the grade, so the views of both grades can
+sit side by side in one SoC database. The cell, the LEF macro, the netlist module and the GDS top cell stay
+``sardoal_dpd``, because the SoC instantiates the block by that name, and a SoC build must therefore read the views of
+one grade only.
+
+=================================================== ====================================================================
+File                                                Contents
+=================================================== ====================================================================
+sardoal_dpd_1200.gds, .lef, .v, .spef               layout, abstract, netlist and parasitics of the grade's database
+sardoal_dpd_1200_func_ss.lib, _tt.lib, _ff.lib      port models of mode ``func`` (library sardoal_dpd_1200_func_ss and
+                                                    so on), with the AXI4-Lite arcs of release 1.2
+sardoal_dpd_1200_func_ss_early.lib, and at TT, FF   early companions for the timer's min analysis
+sardoal_dpd_1200_shift_ss.lib, _tt.lib, _ff.lib     port models of mode ``shift``
+sardoal_dpd_1200_MODE_CORNER.sdc                    stand-alone constraints of ``func``, ``shift`` and ``capture`` at SS,
+                                                    TT and FF
+sardoal_dpd_1200_scan_chains.txt                    chain, position, register and clock domain of every scan flop
+=================================================== ====================================================================
+
+Each Liberty model is written in an openroad session that loads its own corner alone, as in release 1.2, and the
+func constraints of every corner are checked for clk_root at 833.333 ps. The rules of section Liberty models hold as
+they stand, one corner a SoC session included.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade's flow stitches its chains by its own placement, so their order and lengths differ from release 1.1's and the
+test program must take the grade's ``sardoal_dpd_1200_scan_chains.txt``. The protocol of section Scan and of release
+1.2's scan capture does not change, and clk_scan stays at 100 MHz.
+
+============ ========== ====================================== ======================== ===================
+Chain        Domain     Length (release 1.1 at 1.2 GHz)        scan_out against scan_in Against release 1.1
+============ ========== ====================================== ======================== ===================
+0            clk_div2   1,222                                  true                     same order
+1            clk_div4   1,238                                  true                     same order
+2            clk_div4   1,238                                  true                     same order
+3            clk_div4   1,239                                  inverted                 same order
+4            clk_root   1,024                                  true                     same order
+5            clk_root   1,024                                  true                     same order
+6            clk_root   1,025                                  inverted                 same order
+7            clk_obs    280                                    true                     same order
+============ ========== ====================================== ======================== ===================
+
+Supply current
+~~~~~~~~~~~~~~
+
+At 1.2 GHz every register and macro switches 13% more often. The macros are read every cycle of their clocks, so the
+macro power that sign-off adds for the IR-drop analysis scales with the clock ratio 1.2 / 1.0625 as well, to 2.83, 2.26
+and 0.68 mW for each fakeregfile_64x64, fakeram_256x64 and fakeram7_128x64 (13.69 mW for the six macros instead of
+12.10 mW). The grade's sign-off reports the power at its own clocks. Taken from release 1.1's sign-off, the dynamic power
+is scaled by the clock ratio, the leakage is kept and the added macro power is replaced by the grade's.
+
+===================================== ==========================================
+Figure                                Value (release 1.1 at 1.2 GHz, estimate)
+===================================== ==========================================
+Power of one copy, TT, workload run   49.6 mW at 1.0625 GHz
+Power of one copy at 1.2 GHz          55.9 mW
+Current of one copy at 0.7 V          79.9 mA
+===================================== ==========================================
+
+The SoC grid must carry this current for both copies at once within the drop budget of section Power and IR drop. Like
+every power figure here, it rests on the macros' typical-only views and is an estimate.
+
+Observation FIFO synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Gray pointers of the observation FIFO cross between clk_obs and clk_div2 through two flops a bit, and each crossing
+can fail when its first flop goes metastable and has not resolved by the time the second flop samples it. We take the
+mean time between failures of one synchronizer in the usual form
+
+.. code-block:: text
+
+   MTBF = exp(t_r / tau) / (T_w * f_c * f_d)
+   t_r  = T_c - t_launch - t_setup
+
+with T_c and f_c the period and rate of the capturing clock, f_d the rate at which the pointer can change (once a cycle
+of its own clock, the worst case), t_launch the delay from the first flop's clock pin through its clock-to-output, the
+synchronous reset gate and the wires to the second flop's data pin, and t_setup the second flop's setup. Both delays are
+taken on the worst bit at SS with sign-off's derates, and the skew between the two flops is left out. The kit gives no
+metastability data for DFFHQNx1_ASAP7_75t_L, so the time constant tau and the aperture T_w are assumed. The table uses
+an aperture of 20 ps and three values of tau. ``make grade-figures`` computes it (scripts/grade_figures.py).
+
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+Grade      Crossing                            T_c (ps) t_launch    t_setup    t_r (ps) tau 10 ps    tau 20 ps    tau 50 ps
+                                                        (ps)        (ps)
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   95.0        10.6       1776.8   8.2e62 years 2.1e24 years 15.2 years
+1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   96.5        11.7       1774.2   6.3e62 years 1.9e24 years 14.4 years
+1.0625 GHz both pointers                                                                3.6e62 years 1.0e24 years 7.4 years
+1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   95.0        10.6       1561.1   2.8e53 years 3.5e19 years 58.3 days
+1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   96.5        11.7       1558.5   2.1e53 years 3.1e19 years 55.3 days
+1.2 GHz    both pointers                                                                1.2e53 years 1.6e19 years 28.4 days
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+
+The 1.0625 GHz rows are release 1.1's database. The 1.2 GHz rows take the same paths (release 1.1 at 1.2 GHz) at the
+grade's periods. The overflow toggle is left out, since it changes only when a push meets a full FIFO. The figures are
+for one copy, and the SoC's two copies fail twice as often together. At tau 20 ps or below no failure is expected in
+any lifetime at either grade. At 50 ps the grade falls from years to weeks, because 216 ps less resolution time divides
+the figure by e^(216 / 50), about 75, and the faster clocks by another 1.28. If the SoC finds the figure too low, a third
+flop in each synchronizer is the remedy, which spends the FIFO's one-word margin.
+
+The formula holds only if the phase of clk_obs against clk_root wanders, so that the data edges fall anywhere in the
+capture period. clk_obs must therefore not be locked to clk_root, for example by deriving both from one PLL with a fixed
+ratio. A fixed phase that falls inside the aperture makes a failure far more likely than the table says, and one that
+stays clear of it hides the risk until the phase moves.
