@@ -145,17 +145,21 @@ grade-signoff:
 	  --out $(GRADE_SIGNOFF)
 .PHONY: grade-flow-timing grade-signoff
 
-# ECO of the routed database, as a flow variant of its own: setup at SS in mode func (when
-# GRADE_ECO_SETUP_MARGIN is set), then hold at FF in mode shift with the routing, on sign-off's
-# export of the flow's result and its extraction (make grade-flow-timing). The ECO's database
-# stands in for the fill stage, so the variant's final report and GDS steps run on it.
+# ECO of the routed database, as a flow variant of its own, on sign-off's export of the flow's
+# result and its extraction (make grade-flow-timing): setup at SS in mode func when
+# GRADE_ECO_SETUP_MARGIN is set, hold at FF in mode func, then hold at FF in mode shift with the
+# routing. Sign-off of the flow's result found hold misses in shift and capture at the AXI4-Lite
+# inputs (-16.1 ps at FF), which the flow's constraints (func with scan_en free) do not time, and
+# one in func at FF (-0.06 ps). The ECO's database stands in for the fill stage, so the variant's
+# final report and GDS steps run on it.
 GRADE_ECO_VARIANT = grade_1200_eco
 GRADE_ECO_RESULTS = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/grade_1200_flow
 GRADE_ECO_SETUP_MARGIN ?=
-GRADE_ECO_HOLD_MARGIN ?= 15
+GRADE_ECO_FUNC_HOLD_MARGIN ?= 5
+GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
   SARDOAL_GRADE=1200 SARDOAL_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   ECO_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl ECO_REPORTS=$(GRADE_ECO_REPORTS) \
@@ -163,29 +167,37 @@ grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_E
   DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(ECO_FILL_CELLS)' $(1) \
   openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/grade_eco.tcl \
   > $(GRADE_ECO_LOGS)/$(2).log 2>&1; status=$$?; grep '^ECO' $(GRADE_ECO_LOGS)/$(2).log; test $$status -eq 0
-grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) \
-  ECO_DATABASE=$(GRADE_FLOW_SIGNOFF)/layout/final.odb ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/SS.spef \
+GRADE_ECO_EXPORT = $(GRADE_FLOW_SIGNOFF)/layout/final.odb
+grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_ROUTE=0 \
+  ECO_DATABASE=$(GRADE_ECO_EXPORT) ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/SS.spef \
   ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/SS/sta.tcl ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc \
   ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_setup.odb ECO_TOUCHED=$(GRADE_ECO_REPORTS)/setup_nets.txt
-grade_eco_hold = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
-  ECO_DATABASE=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_RESULTS)/6_0_setup.odb,$(GRADE_FLOW_SIGNOFF)/layout/final.odb) \
+grade_eco_func = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_FUNC_HOLD_MARGIN) ECO_ROUTE=0 \
+  ECO_DATABASE=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_RESULTS)/6_0_setup.odb,$(GRADE_ECO_EXPORT)) \
   ECO_CHANGED_NETS=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_REPORTS)/setup_nets.txt) \
+  ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/FF/sta.tcl \
+  ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_func.odb \
+  ECO_TOUCHED=$(GRADE_ECO_REPORTS)/func_nets.txt
+grade_eco_shift = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_SHIFT_HOLD_MARGIN) ECO_ROUTE=1 \
+  ECO_DATABASE=$(GRADE_ECO_RESULTS)/6_0_func.odb ECO_CHANGED_NETS=$(GRADE_ECO_REPORTS)/func_nets.txt \
   ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/shift/FF/sta.tcl \
   ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
   ECO_TOUCHED=$(GRADE_ECO_REPORTS)/eco_nets.txt
 
 .PHONY: grade-eco grade-eco-bad
 grade-eco:
-	test -f $(GRADE_FLOW_SIGNOFF)/layout/final.odb
+	test -f $(GRADE_ECO_EXPORT)
+	rm -f $(GRADE_ECO_RESULTS)/6_0_*.odb $(GRADE_ECO_RESULTS)/6_1_fill.odb
 	$(if $(GRADE_ECO_SETUP_MARGIN),$(call grade_eco_session,$(grade_eco_setup),6_0_setup))
-	$(call grade_eco_session,$(grade_eco_hold),6_0_hold)
+	$(call grade_eco_session,$(grade_eco_func),6_0_func)
+	$(call grade_eco_session,$(grade_eco_shift),6_0_shift)
 	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
 	$(GRADE_MAKE) FLOW_VARIANT=$(GRADE_ECO_VARIANT) do-6_report do-gds
 	$(call grade_period,../$(GRADE_ECO_VARIANT)/6_final.sdc)
 
 # The ECO must stop on the flow's own database, whose escaped names the extraction does not match.
 grade-eco-bad:
-	if $(call grade_eco_session,$(grade_eco_hold) ECO_DATABASE=$(GRADE_RESULTS)/6_final.odb \
+	if $(call grade_eco_session,$(grade_eco_func) ECO_DATABASE=$(GRADE_RESULTS)/6_final.odb ECO_CHANGED_NETS= \
 	  ECO_OUT=$(GRADE_ECO_RESULTS)/bad.odb ECO_TOUCHED=$(GRADE_ECO_REPORTS)/bad_nets.txt,6_0_bad); then \
 	  echo "grade_eco passed the flow's database"; exit 1; fi
 	grep -E '^ECO FAIL annotation: driver clkbuf_.*u_passthrough.*has no extracted wire' $(GRADE_ECO_LOGS)/6_0_bad.log | head -3 | grep .

@@ -35,7 +35,7 @@ grade_assert_run = \
 
 # The bad copy registers engine_reset with engine_active (design review, GR-1). Every run must
 # stop on the assertion, with the status of Verilator's $stop, and not on a crash or time-out.
-grade-assert-bad:
+grade-assert-bad: grade-src
 	rm -rf $(GRADE_ASSERT_WORK)/bad
 	mkdir -p $(GRADE_ASSERT_WORK)/bad
 	cp -r $(GRADE_SRC) $(GRADE_ASSERT_WORK)/bad/src
@@ -52,7 +52,7 @@ grade-assert-bad:
 	done
 	@echo "grade-assert-bad: the assertion failed on the bad copy in every run"
 
-grade-assert-good:
+grade-assert-good: grade-src
 	rm -rf $(GRADE_ASSERT_WORK)/good
 	mkdir -p $(GRADE_ASSERT_WORK)/good
 	cp -r $(GRADE_SRC) $(GRADE_ASSERT_WORK)/good/src

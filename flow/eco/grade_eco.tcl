@@ -1,9 +1,9 @@
-# ECO of the 1.2 GHz grade's routed database, one corner a session (ECO_KIND setup at SS or hold at
-# FF). Every session opens sign-off's export of the database, or the setup session's result, with
-# sign-off's extraction, and stops before timing anything if the extraction leaves a loaded net of
-# the database without wires. A later session may list the nets that an earlier one changed
-# (ECO_CHANGED_NETS): those carry no extraction and are timed without wire. The hold session routes
-# the block again and writes the variant's fill database.
+# ECO of the 1.2 GHz grade's routed database, one corner and one mode a session (ECO_KIND setup at SS
+# or hold at FF). Every session opens sign-off's export of the database, or an earlier session's
+# result, with sign-off's extraction, and stops before timing anything if the extraction leaves a
+# loaded net of the database without wires. A later session lists the nets that the earlier ones
+# changed (ECO_CHANGED_NETS): those carry no extraction and are timed without wire. The last session
+# (ECO_ROUTE = 1) routes the block again and writes the variant's fill database.
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "grade_eco: $name is not set"
@@ -47,20 +47,37 @@ if {[info exists ::env(ECO_CHANGED_NETS)] && $::env(ECO_CHANGED_NETS) ne ""} {
   }
   close $handle
 }
+proc changed_net {name} {
+  set term [[ord::get_db_block] findITerm $name]
+  if {$term eq "NULL"} {
+    set term [[ord::get_db_block] findBTerm $name]
+  }
+  return [expr {$term ne "NULL" && [$term getNet] ne "NULL" && [dict exists $::changed [[$term getNet] getName]]}]
+}
+# A changed net's driver has no wire, or keeps its old wire with new load pins beside it (partially
+# annotated). The count of partially annotated drivers is excused only with every load pin excused.
 set failures {}
 set excused 0
+set partial {}
+set loads_kept 0
 foreach failure [annotation_failures] {
-  if {[regexp {^driver (\S+) has no extracted wire} $failure -> driver]} {
-    set term [[ord::get_db_block] findITerm $driver]
-    if {$term eq "NULL"} {
-      set term [[ord::get_db_block] findBTerm $driver]
-    }
-    if {$term ne "NULL" && [$term getNet] ne "NULL" && [dict exists $changed [[$term getNet] getName]]} {
+  if {[regexp {^driver (\S+) has no extracted wire} $failure -> pin] && [changed_net $pin]} {
+    incr excused
+  } elseif {[regexp {^load pin (\S+) has no extracted wire$} $failure -> pin]} {
+    if {[changed_net $pin]} {
       incr excused
-      continue
+    } else {
+      incr loads_kept
+      lappend failures $failure
     }
+  } elseif {[regexp {^\d+ drivers are partially annotated$} $failure]} {
+    lappend partial $failure
+  } else {
+    lappend failures $failure
   }
-  lappend failures $failure
+}
+if {[llength $partial] && ($loads_kept || !$excused)} {
+  set failures [concat $failures $partial]
 }
 if {[llength $failures]} {
   foreach line [lrange $failures 0 19] {
@@ -69,7 +86,7 @@ if {[llength $failures]} {
   puts "ECO stop: [llength $failures] failures of the annotation of [setting ECO_SPEF] on [setting ECO_DATABASE]"
   exit 1
 }
-puts "ECO annotation: every loaded net carries the extraction, but $excused nets that an earlier session changed"
+puts "ECO annotation: every loaded net carries the extraction, but for $excused drivers and load pins on nets that an earlier session changed"
 
 set ::clock_tree_built 1
 read_sdc [setting ECO_SDC]
@@ -120,10 +137,10 @@ foreach name [lsort [dict keys [dict merge $changed $touched]]] {
 }
 close $handle
 
-# The setup session keeps the old wires and updates the global routes of the nets that it
-# changed, which the hold session's router follows.
+# A session before the last keeps the old wires and updates the global routes of the nets that it
+# changed, which the last session's router follows.
 global_route -end_incremental
-if {$kind eq "setup"} {
+if {[setting ECO_ROUTE] == 0} {
   write_db [setting ECO_OUT]
   exit 0
 }
