@@ -11,6 +11,12 @@ DOMAINS = ("clk_root", "clk_div2", "clk_div4")
 GROUPS = [(launch, capture) for launch in DOMAINS for capture in DOMAINS if launch != capture]
 BOUNDED = [("clk_obs", "clk_div2"), ("clk_div2", "clk_obs")]
 
+# The 1.2 GHz grade's engine activity register and the divider's clock gates, by their clock pins in
+# the pairs of scripts/crossing_table.tcl
+ACTIVITY = "u_clocks/engine_active_q"
+ACTIVITY_PIN = re.compile(r"^u_clocks/engine_active_q(\$[^/]*)?/CLK$")
+GATE_PIN = re.compile(r"^u_clocks/(u_gate_\w+)/u_icg/CLK$")
+
 # Fields after the record's kind
 FIELDS = {
     "source": ("odb", "spef", "sdc"),
@@ -90,6 +96,33 @@ def shift_multicycles(path):
             if re.match(r"\s*set_multicycle_path\b", line):
                 count += 1
     return count
+
+
+def read_pairs(corner, path):
+    """Launch registers of clk_div2 and clk_div4 at the activity register and at the clock gates."""
+    if not os.path.isfile(path):
+        raise Refused(f"{corner} pairs: no file {path}")
+    found = {launch: {"activity": 0, "gates": set()} for launch in ("clk_div2", "clk_div4")}
+    with open(path) as handle:
+        for index, line in enumerate(handle, start=1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] not in DOMAINS:
+                raise Refused(f"{corner} pairs: line {index}: unparsed: {line.rstrip()!r}")
+            try:
+                float(fields[3]), float(fields[4])
+            except ValueError:
+                raise Refused(f"{corner} pairs: line {index}: unparsed number: {line.rstrip()!r}") from None
+            launch, end = fields[0], fields[2]
+            if launch not in found:
+                continue
+            if ACTIVITY_PIN.match(end):
+                found[launch]["activity"] += 1
+            gate = GATE_PIN.match(end)
+            if gate:
+                found[launch]["gates"].add(gate.group(1))
+    if not found["clk_div2"]["activity"]:
+        raise Refused(f"{corner} pairs: no register pair from clk_div2 ends at {ACTIVITY}")
+    return found
 
 
 def checkout(root):
@@ -185,7 +218,70 @@ WINDOWS = {
 }
 
 
-def write_document(results, shift_count, origin, root, target, out):
+def gate_names(gates):
+    names = [f"``{gate}``" for gate in sorted(gates)]
+    return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+
+
+def activity_windows(activity):
+    """The windows into clk_root where the 1.2 GHz grade's activity register takes engine_active."""
+    windows = dict(WINDOWS)
+    gates = activity["clk_div2"]["gates"]
+    text = "One clk_root period, from a clk_div2 edge to the next clk_root edge. "
+    if gates:
+        text += (
+            f"At the enables of the clock gates {gate_names(gates)} (``capture_active`` and the CONTROL reset "
+            "bits) each enable is ANDed with ``div2_tick`` (``phase[0]``) or ``div4_tick`` (``phase == 3``) in "
+            "rtl/dpd_clocks.sv. Both are low in the clk_root cycle after a clk_div2 edge, so the gate ignores the "
+            "enable at the first clk_root edge and the check is pessimistic there by at least one period. ")
+    text += (f"At ``{ACTIVITY}`` the window is exactly one period, from the clk_div2 edge at which ``phase`` goes "
+             "from 1 to 2 (section Engine activity register).")
+    windows[("clk_div2", "clk_root")] = text
+
+    text = (
+        "One clk_root period, from a clk_div4 edge to the next clk_root edge. The actuator compares "
+        "``swap_request`` with ``swap_ack`` at every clk_root edge and swaps at the first edge after the toggle "
+        "(rtl/dpd_actuator.sv), so one period is the real window for ``swap_ack``, ``bank`` and ``tables_valid``.")
+    if activity["clk_div4"]["gates"]:
+        text += (
+            f" At the enable of {gate_names(activity['clk_div4']['gates'])} the window is pessimistic, because "
+            "``div4_tick`` is low for the three clk_root edges after a clk_div4 edge.")
+    if activity["clk_div4"]["activity"]:
+        text += (f" At ``{ACTIVITY}`` it is three periods, so the check is pessimistic there by two (section Engine "
+                 "activity register).")
+    windows[("clk_div4", "clk_root")] = text
+    return windows
+
+
+def activity_section(activity, ss):
+    lines = [
+        "Engine activity register",
+        "------------------------",
+        "",
+        f"In the 1.2 GHz grade the enable of ``u_gate_div4_engine`` takes ``engine_active`` through ``{ACTIVITY}``, "
+        "a clk_root register that loads only at the clk_root edge at which ``phase`` goes from 2 to 3 "
+        "(rtl/dpd_clocks.sv as the grade patches it). ``engine_active`` is the engine's ``active`` output, which "
+        "reads clk_div2 registers and the clk_div4 engine state. A clk_div2 register changes at the edge at "
+        "which ``phase`` goes from 1 to 2 or at the shared edge, so in the first case it has exactly one clk_root "
+        "period until the load. The timer's window is therefore the real one, and not pessimistic as it is at the "
+        "clock gates. A clk_div4 register changes only at shared edges, three periods before the load.",
+        "",
+    ]
+    rows = []
+    for launch, periods in (("clk_div2", "one clk_root period"), ("clk_div4", "three clk_root periods")):
+        count = activity[launch]["activity"]
+        if count:
+            rows.append([launch, f"{count}", ps(ss["domain"][(launch, "clk_root")]["setup_window"]), periods])
+    lines += table(["Launch clock", "Register pairs", "Timer's window", "Real window"], rows)
+    for launch in ("clk_div2", "clk_div4"):
+        row = ss["domain"][(launch, "clk_root")]
+        if re.match(rf"^{re.escape(ACTIVITY)}(\$[^/]*)?/D$", row["setup_end"]):
+            lines += [f"At SS the worst setup path from {launch} into clk_root ends at this register, with "
+                      f"{ps(row['setup'])} ps.", ""]
+    return lines
+
+
+def write_document(results, shift_count, origin, root, target, out, activity=None):
     ss, ff = results["SS"], results["FF"]
     source = {key: in_repository(value, root) for key, value in ss["source"].items()}
     ff_spef = in_repository(ff["source"]["spef"], root)
@@ -225,6 +321,10 @@ def write_document(results, shift_count, origin, root, target, out):
         "The difference there is negative, which costs setup slack and adds the same amount to hold.",
         "",
     ]
+    if activity:
+        rows = [arrow((launch, "clk_root")) for launch in ("clk_div2", "clk_div4") if activity[launch]["activity"]]
+        lines += [f"In the 1.2 GHz grade the rows {' and '.join(rows)} also end at ``{ACTIVITY}``, a clk_root "
+                  "register in the leaves of the tree and not a gate.", ""]
     for corner, result in results.items():
         rows = []
         for group in GROUPS:
@@ -272,8 +372,11 @@ def write_document(results, shift_count, origin, root, target, out):
         "than four clk_root cycles after rst_n. The window of each row follows from the RTL as below.",
         "",
     ]
-    rows = [[arrow(group), ps(ss["domain"][group]["setup_window"]), WINDOWS[group]] for group in GROUPS]
+    windows = activity_windows(activity) if activity else WINDOWS
+    rows = [[arrow(group), ps(ss["domain"][group]["setup_window"]), windows[group]] for group in GROUPS]
     lines += table(["Crossing", "Window", "Why the window is right"], rows, [14, 8, 78])
+    if activity:
+        lines += activity_section(activity, ss)
 
     lines += [
         "Observation FIFO",
@@ -352,6 +455,9 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--target", default="crossings", help="make target named in the document")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pairs", action="append", default=[], help="CORNER=PATH of the register pairs")
+    parser.add_argument("--engine-active-q", action="store_true",
+                        help=f"state the windows at {ACTIVITY} of the 1.2 GHz grade, from the pairs")
     args = parser.parse_args()
 
     try:
@@ -372,7 +478,18 @@ def main():
             return 1
         if results["SS"]["source"]["odb"] != results["FF"]["source"]["odb"]:
             raise Refused("inputs: the corners were timed on different databases")
-        write_document(results, shift_multicycles(args.shift_sdc), checkout(args.root), args.root, args.target, args.out)
+        activity = None
+        if args.engine_active_q:
+            pairs = dict(item.split("=", 1) for item in args.pairs if "=" in item)
+            missing = [corner for corner in CORNERS if corner not in pairs]
+            if missing:
+                raise Refused(f"inputs: no pairs for {', '.join(missing)}")
+            found = {corner: read_pairs(corner, pairs[corner]) for corner in CORNERS}
+            if found["SS"] != found["FF"]:
+                raise Refused(f"pairs: SS and FF differ at {ACTIVITY} or the clock gates")
+            activity = found["SS"]
+        write_document(results, shift_multicycles(args.shift_sdc), checkout(args.root), args.root, args.target, args.out,
+                       activity)
     except Refused as error:
         print(f"FAIL {error}")
         return 1
