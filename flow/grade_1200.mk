@@ -122,7 +122,7 @@ grade-period-bad:
 grade-place-image:
 	$(MAKE) --no-print-directory place-image FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=$(GRADE_VARIANT) IMAGE_STAGE=$(IMAGE_STAGE)
 grade-layout-image:
-	$(MAKE) --no-print-directory layout-image FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=$(GRADE_VARIANT)
+	$(MAKE) --no-print-directory layout-image FLOW_WORK=$(GRADE_WORK) FLOW_VARIANT=$(GRADE_FINAL_VARIANT)
 .PHONY: grade-place-image grade-layout-image
 
 # The grade's final database and sign-off, which the own checks and the hand-off read. After an ECO
@@ -146,18 +146,21 @@ grade-signoff:
 .PHONY: grade-flow-timing grade-signoff
 
 # ECO of the routed database, as a flow variant of its own, on sign-off's export of the flow's
-# result and its extraction (make grade-flow-timing): setup at SS in mode func when
-# GRADE_ECO_SETUP_MARGIN is set, hold at FF in mode func, then hold at FF in mode shift with the
-# routing. Sign-off of the flow's result found hold misses in shift and capture at the AXI4-Lite
+# result and its extraction (make grade-flow-timing): slew and setup at SS in mode func, hold at FF
+# in mode func, then hold at FF in mode shift with the routing and the pins set again from the pin
+# table. Sign-off of the flow's result found hold misses in shift and capture at the AXI4-Lite
 # inputs (-16.1 ps at FF), which the flow's constraints (func with scan_en free) do not time, and
-# one in func at FF (-0.06 ps). The ECO's database stands in for the fill stage, so the variant's
-# final report and GDS steps run on it.
+# one in func at FF (-0.06 ps). Sign-off of the first ECO found slew up to 337 ps at SS against 320
+# on scan_mode's net to the gates' SE pins and on one net of the engine's queue, and 382 pins
+# 1 nm taller than release 1.1's, from the first pin table's centres. The ECO's database stands in
+# for the fill stage, so the variant's final report and GDS steps run on it.
 GRADE_ECO_VARIANT = grade_1200_eco
 GRADE_ECO_RESULTS = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/grade_1200_flow
-GRADE_ECO_SETUP_MARGIN ?=
+GRADE_ECO_SETUP_MARGIN ?= 0
+GRADE_ECO_SLEW_MARGIN ?= 10
 GRADE_ECO_FUNC_HOLD_MARGIN ?= 5
 GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
@@ -168,13 +171,12 @@ grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_E
   openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/grade_eco.tcl \
   > $(GRADE_ECO_LOGS)/$(2).log 2>&1; status=$$?; grep '^ECO' $(GRADE_ECO_LOGS)/$(2).log; test $$status -eq 0
 GRADE_ECO_EXPORT = $(GRADE_FLOW_SIGNOFF)/layout/final.odb
-grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_ROUTE=0 \
+grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(GRADE_ECO_SLEW_MARGIN) ECO_ROUTE=0 \
   ECO_DATABASE=$(GRADE_ECO_EXPORT) ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/SS.spef \
   ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/SS/sta.tcl ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc \
   ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_setup.odb ECO_TOUCHED=$(GRADE_ECO_REPORTS)/setup_nets.txt
 grade_eco_func = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_FUNC_HOLD_MARGIN) ECO_ROUTE=0 \
-  ECO_DATABASE=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_RESULTS)/6_0_setup.odb,$(GRADE_ECO_EXPORT)) \
-  ECO_CHANGED_NETS=$(if $(GRADE_ECO_SETUP_MARGIN),$(GRADE_ECO_REPORTS)/setup_nets.txt) \
+  ECO_DATABASE=$(GRADE_ECO_RESULTS)/6_0_setup.odb ECO_CHANGED_NETS=$(GRADE_ECO_REPORTS)/setup_nets.txt \
   ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/FF/sta.tcl \
   ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_func.odb \
   ECO_TOUCHED=$(GRADE_ECO_REPORTS)/func_nets.txt
@@ -182,18 +184,18 @@ grade_eco_shift = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_SHIFT_HOLD_MARGIN) ECO_RO
   ECO_DATABASE=$(GRADE_ECO_RESULTS)/6_0_func.odb ECO_CHANGED_NETS=$(GRADE_ECO_REPORTS)/func_nets.txt \
   ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/shift/FF/sta.tcl \
   ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
-  ECO_TOUCHED=$(GRADE_ECO_REPORTS)/eco_nets.txt
+  ECO_TOUCHED=$(GRADE_ECO_REPORTS)/eco_nets.txt ECO_PIN_TABLE=$(GRADE_DIR)/pins.tcl
 
 .PHONY: grade-eco grade-eco-bad
 grade-eco:
 	test -f $(GRADE_ECO_EXPORT)
 	rm -f $(GRADE_ECO_RESULTS)/6_0_*.odb $(GRADE_ECO_RESULTS)/6_1_fill.odb
-	$(if $(GRADE_ECO_SETUP_MARGIN),$(call grade_eco_session,$(grade_eco_setup),6_0_setup))
+	$(call grade_eco_session,$(grade_eco_setup),6_0_setup)
 	$(call grade_eco_session,$(grade_eco_func),6_0_func)
 	$(call grade_eco_session,$(grade_eco_shift),6_0_shift)
 	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
 	$(GRADE_MAKE) FLOW_VARIANT=$(GRADE_ECO_VARIANT) do-6_report do-gds
-	$(call grade_period,../$(GRADE_ECO_VARIANT)/6_final.sdc)
+	$(call grade_period,../$(GRADE_ECO_VARIANT)/6_1_fill.sdc)
 
 # The ECO must stop on the flow's own database, whose escaped names the extraction does not match.
 grade-eco-bad:

@@ -16,7 +16,8 @@ $(GRADE_OWN_TARGETS): export SARDOAL_GRADE = 1200
 GRADE_OWN = clock-check clock-check-scan clock-check-bad clock-check-scan-bad layout-check layout-check-bad \
   grade-scan-sim scan-sim-bad grade-xprop-sim grade-xprop-sim-bad
 GRADE_OWN_FILES = FLOW_WORK=$(GRADE_OWN_WORK)/checks/flow FLOW_VARIANT=$(GRADE_VARIANT) \
-  CHECK_ODB=$(GRADE_FINAL)/6_final.odb CHECK_SPEF=$(GRADE_FINAL)/6_final.spef CHECK_PLAN=$(GRADE_PLAN) \
+  CHECK_ODB=$(GRADE_SIGNOFF)/layout/final.odb CHECK_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+  CHECK_SPEF_slow=$(GRADE_SIGNOFF)/parasitics/SS.spef CHECK_SPEF_fast=$(GRADE_SIGNOFF)/parasitics/FF.spef CHECK_PLAN=$(GRADE_PLAN) \
   NETLIST=$(GRADE_FINAL)/6_final.v SCAN_CHAINS=$(GRADE_CHAINS) SIMS_WORK=$(GRADE_OWN_WORK)/checks/sims \
   CAP_WORK=$(GRADE_OWN_WORK)/checks/capture
 grade-own:

@@ -109,6 +109,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$kind eq "setup"} {
+  # Slew first: sign-off's limit is the library's 320 ps, which the flow's estimates met and the
+  # extraction does not on a few long nets (scan_mode to the gates' SE pins).
+  repair_design -slew_margin [setting ECO_SLEW_MARGIN] -verbose
   repair_timing -setup -setup_margin [setting ECO_MARGIN] -verbose
 } else {
   repair_timing -hold -hold_margin [setting ECO_MARGIN] -verbose
@@ -165,4 +168,21 @@ detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_i
 filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
+
+# Pins from the pin table, for a database whose pins were placed from a centre and a size
+if {[info exists ::env(ECO_PIN_TABLE)] && $::env(ECO_PIN_TABLE) ne ""} {
+  source $::env(SARDOAL_ROOT)/flow/hooks/pin_table.tcl
+  set moved 0
+  set handle [open $::env(ECO_PIN_TABLE)]
+  set table [split [read $handle] \n]
+  close $handle
+  set ports 0
+  foreach line $table {
+    if {[string match "sardoal_pin *" $line]} {
+      incr moved [sardoal_pin {*}[lrange $line 1 end]]
+      incr ports
+    }
+  }
+  puts "ECO pins: $moved of $ports pins placed again from the pin table"
+}
 write_db [setting ECO_OUT]

@@ -59,6 +59,7 @@ proc sardoal_constrain_pins {} {
 # With SARDOAL_PIN_TABLE set, every signal port is placed and fixed from that table instead (the
 # 1.2 GHz grade keeps release 1.1's pins), and a port that the table leaves out stops the flow.
 proc sardoal_place_pin_table {table} {
+  source $::env(SARDOAL_FLOW_DIR)/hooks/pin_table.tcl
   source $table
   set missing {}
   foreach bterm [[ord::get_db_block] getBTerms] {
