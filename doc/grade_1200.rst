@@ -179,9 +179,9 @@ File                            Contents
 =============================== ==============================================================================
 grade_1200/rtl.patch            the grade's RTL changes, applied on top of release 1.1's patched RTL
 grade_1200/design.json          the grade's RTL (build/grade_1200/src) and release 1.1's testbench
-grade_1200/pins.tcl             release 1.1's pin placement, written by a committed script from its database
+grade_1200/pins.tcl             release 1.1's pin rectangles, written by a committed script from its database
 flow/sdc/grade_1200.tcl         periods, uncertainty, port budgets and crossing bound
-flow/grade_1200.mk              the grade's flow settings and its make chain
+flow/grade_1200.mk              the grade's flow settings, ECO and make chain
 signoff/sardoal_dpd_1200.toml   the grade's sign-off configuration, on the locked limits
 =============================== ==============================================================================
 
@@ -222,3 +222,23 @@ The plan was held to one design review (doc/design_review.rst, section Review of
 eleven faults, five of them serious: the first form of the clock-gate register (GR-1), pins that the flow would move
 (GR-2), a post-placement repair that would have done nothing (GR-3), the port budgets that the SoC loses (GR-4) and the
 macro power of the IR-drop analysis (GR-5). The sections above carry the fixes.
+
+As built
+--------
+
+The plan was built as written, with three changes that the first run (runs/grade1.rst) called for.
+
+* The pin table holds each pin's layer and rectangle in database units. Its first form gave centres for place_pin,
+  which made 382 pins 1 nm taller than release 1.1's, and sign-off's ``[frozen]`` check caught it. The ECO sets the
+  pins again from the table after routing, which is a no-op on a flow run that read the exact table.
+* The clock-tree hook reads the grade's file at global level, since hooks are sourced inside a procedure.
+* The ECO repairs slew at SS ahead of hold. The flow's estimates met the library's 320 ps, and sign-off's extraction
+  read up to 337 ps on the net from scan_mode to the clock gates' SE pins and on one net of the engine's queue.
+
+Synthesis keeps the area-driven script. The trial's netlist was the same bit for bit at 833 and 941 ps, and with the
+repair stage after placement the rotator has +76 ps at SS after routing (it had -97.1 ps on release 1.1's database),
+so a timing-driven synthesis is not needed for the grade.
+
+The engine gate's register closed its path as expected: the enable of ``u_gate_div4_engine`` now starts at
+``engine_reset_bit`` with about +101 ps after the tree, and the long path from ``fit_rows`` ends at
+``engine_active_q``, +140.6 ps at SS. The fallback of a fifth CORDIC stage was not taken.
