@@ -125,16 +125,16 @@ grade-cap-analysis:
 	echo "capture analysis of the 1.2 GHz grade: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The analysis must refuse the flow's own database of the grade, whose escaped names the sign-off
-# extraction does not match, and scan_en launched 4.5 ns after the falling edge. After an ECO of
+# The analysis must refuse the flow's own database of the grade before the ECO, which the sign-off
+# extraction of the final database does not annotate (escaped names, and the ECO's cells missing), and
+# scan_en launched 4.5 ns after the falling edge. After an ECO of
 # the routed database the final database is written from sign-off's export, so it can't serve.
 GRADE_FLOW_ODB ?= $(GRADE_RESULTS)/6_final.odb
 grade-cap-analysis-bad:
 	@if $(MAKE) --no-print-directory cap-analysis-one CAP_ANALYSIS_ODB=$(GRADE_FLOW_ODB) \
 	  CAP_ANALYSIS_OUT=$(CAP_ANALYSIS_OUT)_bad CAP_ANALYSIS_CORNER=FF; then \
 	  echo "capture_paths passed a database that the extraction does not annotate"; exit 1; fi
-	@grep -E '^FAIL FF parasitics: driver clkbuf_.*u_passthrough.*_clk/Y has no extracted wire' \
-	  $(CAP_ANALYSIS_OUT)_bad/capture_FF.log | head -3 | grep .
+	@grep -E '^FAIL FF parasitics: [0-9]+ failures of the annotation of ' $(CAP_ANALYSIS_OUT)_bad/capture_FF.log
 	@if $(MAKE) --no-print-directory cap-analysis-one CAP_ANALYSIS_OUT=$(CAP_ANALYSIS_OUT)_late \
 	  CAP_ANALYSIS_CORNER=FF CAP_SCAN_EN_DELAY=4500; then \
 	  echo "capture_paths passed scan_en launched 4.5 ns late"; exit 1; fi

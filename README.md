@@ -65,8 +65,8 @@ Open, each listed in `signoff/pending` or in `runs/`:
 - the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time, and keep only the
   late clock-to-output, so hold at SoC registers behind the outputs reads 16 to 60 ps too good at SS; release 1.2's
   models correct both
-- the 1.2 GHz grade, `sardoal_dpd_1200`, has its specification, limits, study and plan, and is not yet closed (section
-  1.2 GHz grade below)
+- the 1.2 GHz grade, `sardoal_dpd_1200`, is built and meets setup and hold at every mode and corner, but is not yet
+  signed off: clock-pin slew at TT, slew on one net at SS and clk_div4 skew stay open (section 1.2 GHz grade below)
 
 ## Hand-off
 
@@ -202,39 +202,80 @@ Open:
   stages are released as they are; sign-off judges their results on its own export and passes (runs/clean4.rst).
 - No Liberty model of mode capture (the harness doesn't need one), and the shift models have no early companion.
 
-## 1.2 GHz grade: in preparation
+## 1.2 GHz grade: built, not yet signed off
 
 The SoC family also needs the block for radios that sample at 1.2 GS/s. The grade `sardoal_dpd_1200` is release 1.1's
 function implemented again for clk_root at 833.333 ps, as a drop-in with the same outline, pins, macros and scan
-ports (doc/specification.rst, section Speed grade 1.2 GHz). Its limits are signoff/sardoal_dpd_1200.limits.toml, and
-signoff/sardoal_dpd_1200.toml is for now a study configuration: release 1.1's RTL and testbench at the grade's periods,
-on release 1.1's routed database, in `func`, `shift` and `capture`. The grade changes no RTL and no released result.
+ports (doc/specification.rst, section Speed grade 1.2 GHz; plan and as-built notes in doc/grade_1200.rst). Its limits
+are signoff/sardoal_dpd_1200.limits.toml and its configuration signoff/sardoal_dpd_1200.toml, in `func`, `shift` and
+`capture`, with `[frozen]` holding ports, pins, pin order and outline to release 1.1's final database. Releases 1.0,
+1.1 and 1.2 are unchanged: the grade has its own sources (build/grade_1200/src, from grade_1200/rtl.patch on release
+1.1's patched RTL), work folder, flow variant and thread count (six).
 
-Done, with the run that shows it:
-- The constraints take their periods, uncertainty, port budgets and crossing bound from one file a grade
-  (flow/sdc/grade_1062.tcl, grade_1200.tcl), picked by SARDOAL_GRADE. Releases 1.0, 1.1 and 1.2 read exactly the
-  constraints that they read before: all 21 of sign-off's effective SDC files (every mode and corner) hold the same
-  commands as in clean4 (scripts/compare_constraints.py, runs/grade_study1.rst).
-- The testbench takes clk_obs's nominal period from `+period_ns`. `make grade-bench` passes all twelve runs at
-  0.833333 ns on release 1.1's RTL, and releases 1.0 and 1.1 pass design and bench at 0.941176 ns with every figure
-  equal to runs/signoff.csv, coverage (97.8% lines, 97.0% branches) and mutants (29 of 30, 20 of 20) unchanged.
-- Sign-off's sdc, constrained, clocks and exceptions checks pass on the study database with the grade's constraints
-  (`--only timing`; its slack check fails, as the study expects).
-- The timing study, grade_study1 (runs/grade_study1.rst, recorded at `1b0571f`, with the repair stage added at
-  `3d73458`): release 1.1's routed database at
-  833 ps fails setup at SS only, in CORDIC B of the engine (-97.1 ps, 14 endpoints) and the engine clock gate's enable
-  (-68.3 ps); TT, FF, hold and the scan modes pass. A trial synthesis and placement at 833 ps has +16.0 ps at SS with
-  ideal clocks, 102,817 cells and 13.0% SLVT. The plan's repair stage after placement (`make grade-trial-repair`)
-  lifts it to +132.1 ps with 30 VT swaps and one upsize, at 13.03% SLVT.
-- The grade's plan (doc/grade_1200.rst) and its design review (doc/design_review.rst, GR-1 to GR-11).
+![Routed 1.2 GHz grade after its ECO](runs/grade1_layout.png)
+
+The figures below come from the run grade1 (runs/grade1.rst), a development run in this checkout: the grade's flow at
+`8a80ecc` (with the tree hook's fix of `30bc828` for the tree step onward), then its ECO at `9d9055d` on sign-off's
+export of the flow's result, then the full sign-off with the files of `02576b4` (sign-off started a minute before that commit was made, on the same content). It is not the one-commit chain that
+`make grade-1200` runs; that run is still to be made.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock | clk_root 833.333 ps, clk_div2 and axi_aclk 1.667 ns, clk_div4 3.333 ns, clk_obs 1.667 ns | as specified, checked in every stage's SDC | flow, sign-off `sdc`, grade1 |
+| Setup slack, func | at least 0 at SS, TT, FF | +35.0, +140.0, +200.1 ps | signoff `slack`, grade1 |
+| Hold slack, func | at least 0 at SS, TT, FF | +27.2, +21.7, +13.3 ps | signoff `slack`, grade1 |
+| Setup and hold, shift and capture | at least 0 at SS, TT, FF | setup +5,182.5 ps or more; hold +27.2, +21.7, +13.3 ps in both modes | signoff `slack`, grade1 |
+| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (768 pins) | signoff `frozen`, grade1 |
+| Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | bench `workload`, grade1 |
+| Skew within each domain | at most 80 ps | SS 57.1 / 69.4 / **81.6** / 4.1 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 64.3 | own `clock-check`, grade1 |
+| Skew at crossing registers | at most 80 ps | SS 58.4 (clk_div2 pairs), 43.4 (clk_div4 pairs) | own `clock-check`, grade1 |
+| Insertion delay | 350 ps clk_root, 420 ps divided | SS 345.0 / 363.9 / 344.1 ps | own `clock-check`, grade1 |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | **72.5 ps** on 25 pins | signoff `clocks`, grade1 |
+| Slew | at most 320 ps | **342.9 ps** on 3 pins at SS | signoff `electrical`, grade1 |
+| Hold buffers | under 8% of cell area | 2.45% (333.5 um2) | own `layout-check`, grade1 |
+| SLVT share | at most 28% of cells | 12.65% (13,690 of 108,200) | own `layout-check`, grade1 |
+| IR drop (estimate, typical macro views, scaled macro power) | at most 3% | 2.54% | signoff `ir`, grade1 |
+| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow, signoff `routing`, `drc`, `lvs`, grade1 |
+| Placed cells | size check: 1.5 times 96,000 synthesized | 108,200 routed; 108,414 synthesized | signoff `size`, grade1 |
+| Power (estimate) | none | 56.4 mW at TT, 30.6 mW of it in the macros (49.6 mW in release 1.1 at 1.0625 GHz) | signoff `power`, grade1 |
+
+Closed, with the run that shows it:
+- The RTL change of GR-1: `engine_active_q`, a clk_root register loading `engine_active` at the phase 2 to 3 edge, with
+  an immediate assertion against `engine_active` at every clk_div4 tick. The grade's bench passes all twelve runs with
+  it (`make grade-bench`, and sign-off's `bench` in grade1). `make grade-assert-bad` builds the bench with sign-off's
+  Verilator options on the plain register of GR-1 (tests/cases/grade_gate_bad.patch) and sees the assertion fail at
+  the first clk_div4 tick after release, 29 ns into `reset_engine` and `workload`. Sign-off's `rtl` and `equiv` pass on
+  the grade's RTL and netlist. The fallback of a fifth CORDIC stage was not needed.
+- The flow at the grade (`make grade-gds`): pins placed and fixed from release 1.1's pin table (grade_1200/pins.tcl,
+  written by scripts/pin_table.tcl, `make grade-pins` writes it again and compares), the clock-tree hook's build clocks
+  from the grade's file, the repair stage after placement (worst setup at SS with placement parasitics from +87.4 to
+  +140.0 ps, SLVT 12.70%), and the clk_root period of every stage's SDC checked (`make grade-period-bad` sees the check
+  refuse the 1.0625 GHz constraints). Synthesis keeps the area-driven script, for the reason in doc/grade_1200.rst.
+- The ECO of the routed database (`make grade-eco`, flow/eco/grade_eco.tcl): on sign-off's export and extraction,
+  behind the annotation check, one corner and mode a session. `make grade-eco-bad` gives it the flow's own database,
+  and it stops on 37 unannotated drivers of the passthrough clock trees.
+- Own checks, hand-off and figures of the grade: `make grade-own`, `grade-crossings`, `grade-cap-analysis`,
+  `grade-handoff` and `grade-figures` (on grade1: own checks 9 of 10, the clock check failing on clk_div4 skew; crossing table 3 of 3; capture analysis 4 of 4, scan_en setup +3,476.8 ps at SS; hand-off @@HANDOFF@@).
+- Leftovers of the study: the specification's engine rate reads 224 cycles a row, as the engine document gives, and
+  grade_paths.tcl's unclassified detection and ideal-clock columns are fixed and seen to fail on bad inputs
+  (`make grade-study-unclassified-bad`, `grade-study-ideal-bad`).
 
 Open:
-- The grade is not closed and not signed off. Its RTL change (the engine gate's enable register), the repair stage
-  after placement, the pin table of release 1.1 and the `make grade-1200` chain are planned, not built.
-- `grade_1200_macro_power` in signoff/pending: the grade's limits keep the 1.0625 GHz macro power for IR drop, so
-  sign-off's IR figure of the grade will read low (design review, GR-5).
-- The port shares of the grade's limits take 46 to 97 ps from the SoC's side of each port (GR-4), and the observation
-  FIFO's synchronizers have 200 ps less to resolve (GR-7). Both go into the grade's integration notes.
+- Not signed off. The grade's sign-off in grade1 ends `SIGNOFF FAIL sardoal_dpd_1200 (not signed off): 27 passed; failed: electrical; open: clocks`. The electrical row was added to signoff/pending while that run was going, so the run counts it as failed. Two items stand in signoff/pending with
+  their causes: clock-pin slew at TT (72.5 ps against 60 on 25 register pins; the tree hook hangs SRAM clock pins
+  directly on two 20-sink leaves of the actuator) and slew at SS (342.9 ps against 320 on the scan_mode port buffer's
+  net to the divider gates' SE pins). Both fixes change the flow or the ECO's first session and need the routing run
+  again.
+- Our clock check reads clk_div4 skew at SS of 81.6 ps against 80 on sign-off's extraction (79.2 ps on the flow's);
+  `grade_1200_skew_clk_div4` in signoff/pending.
+- `make grade-1200`, the chain from one commit with releases 1.0 and 1.1 rebuilt beside the grade, is written but was
+  not run; grade1 ran its stages one by one in this checkout across several commits. `--release` was not run, and
+  the grade is not tagged.
+- The integration notes' grade section carries figures from release 1.1's database at the grade's constraints (port
+  margins, supply current, chains, synchronizer paths); `make grade-figures` regenerates them from the grade's final
+  database, which has not been done for grade1.
+- The four-state reset simulation of the grade runs at 941 ps clocks in its bench (the simulation has no delays), and
+  it can't see a fault in the new register, since the engine stays idle there; the assertion bench covers it.
 
 ## Build
 
@@ -245,8 +286,8 @@ place the same database. `build/` is where all output goes; it may be a link to 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
-| `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads |
+| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the grade's assertion on its bad input (`grade-assert-bad`) and the period check on its bad input (`grade-period-bad`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads; 250 minutes at `SIGNOFF_CORES=10` in clean4. It does not build the 1.2 GHz grade, whose chain is `make grade-1200` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units |
 | `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
@@ -255,6 +296,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
+| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.1 rebuilt beside it (about four hours by grade1's stage times and clean4's, not yet run); `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad` are the bad inputs of the assertion, the period check and the ECO's annotation check |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
@@ -267,7 +309,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | tests/tb/, tests/cases/ | the top-level testbench and its generated vectors with their generator |
 | tests/unit/ | unit benches |
 | flow/ | OpenROAD-flow-scripts configuration, constraints for `func`, `shift` and `capture` with one file of figures for each speed grade, hook scripts, and the two ECO stages (flow/eco/) |
-| grade_1200/ | the 1.2 GHz grade: the design description of its configuration |
+| grade_1200/ | the 1.2 GHz grade: its RTL patch, the design description of its configuration and release 1.1's pin table |
 | eco/swap_irq/ | release 1.1: the RTL and bench patches, the gate-level difference, its connections and the design description of the ECO's configuration |
 | scripts/ | own checks, view writers and pictures |
 | tests/scan/, tests/xprop/ | the scan shift simulation and the four-state reset simulation |
