@@ -41,7 +41,12 @@ study1     eco/swap_irq      database timed at 833 ps                           
 grade\_    c793aae +         trial synthesis and         +16.0      0            +13.8 (SS,  n/a       n/a   16,223 with
 study1     eco/swap_irq      placement at 833 ps, ideal                          ideal)                      macros
 (trial)    patch             clocks
+grade1     c793aae +         1.2 GHz grade: flow at 833  +35.0      0            +13.3 (FF)  0         0     13,601 cells,
+           swap_irq +        ps, repair after                                                                2,468 macros
+           grade_1200/       placement, two ECO rounds,
+           rtl.patch         full sign-off (FAIL:
+                             slew)
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst`` and ``grade_study1.rst`` (the 1.2 GHz grade's timing study). The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) and ``grade1.rst`` (the grade's first full run). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

@@ -1,5 +1,5 @@
 grade1: the 1.2 GHz grade through flow, ECO and sign-off
-=======================================================
+========================================================
 
 The first full run of the grade ``sardoal_dpd_1200``, made in the development checkout, not from one commit. The flow
 (``make grade-gds``) started at ``8a80ecc``. Its first tree step stopped on the hook's fault (``can't read
@@ -30,7 +30,7 @@ sign-off timing of the flow's result   6          setup +32.2 ps (SS); hold -16.
 ECO, second round                      51         slew at SS: 5 buffers on 4 nets; hold func FF: 8 buffers; hold shift
                                                   FF: 732 buffers, margin 15 ps; full routing, 0 violations; 382 pins
                                                   set again from the table
-full sign-off (--record)               41    ``SIGNOFF FAIL sardoal_dpd_1200 (not signed off): 27 passed; failed:
+full sign-off (--record)               41         ``SIGNOFF FAIL sardoal_dpd_1200 (not signed off): 27 passed; failed:
                                                   electrical; open: clocks``; 17 figures written to runs/signoff.csv
 =====================================  =========  ========================================================================
 
