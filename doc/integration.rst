@@ -491,9 +491,8 @@ Figures from the database
 The port margins, the synchronizer paths, the supply current and the scan chains below rest on the grade's routed
 database and its sign-off. ``make grade-figures`` reads them (sign-off's export and extraction, behind the annotation
 check, sign-off's report.json and power table, and the chain file of the grade's flow) and writes the tables into
-build/grade_1200_figures. Until the grade's database is final, every such figure here is taken from release 1.1's routed
-database and sign-off (run clean4) timed with the grade's constraints, and is marked "release 1.1 at 1.2 GHz". These
-figures must be regenerated on the grade's own database before the grade is handed off.
+build/grade_1200_figures. The figures here are those of run grade1, whose sign-off is not yet a pass (open: slew on one
+net at SS and clock-pin slew at TT), so they can still move by a few picoseconds before the grade is handed off.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -514,26 +513,27 @@ AXI4-Lite inputs             850.00           752.67        97.33
 AXI4-Lite outputs and irq    850.00           752.67        97.33
 ===========================  ===============  ============  ===============
 
-The block is meant to meet the 1.0625 GHz grade's budgets in picoseconds at the grade's clocks as well, so that a SoC
-whose side of a port cannot give up the difference can keep its old figure. Release 1.1 at 1.2 GHz meets them at every
-port. The table gives the worst setup slack of each class with the
-grade's budget at SS, and with the 1.0625 GHz budget at SS, TT and FF, which is the first figure less the difference
-above. Hold does not depend on the budgets, since every minimum delay is 0 ps. Input slack is taken with the port driven
-by BUFx4_ASAP7_75t_R and output slack with 5 fF on the port.
+A SoC whose side of a port cannot give up the difference would need the block to meet the 1.0625 GHz grade's budgets
+in picoseconds at the grade's clocks. The table gives the worst setup slack of each class with the grade's budget at SS,
+and with the 1.0625 GHz budget at SS, TT and FF, which is the first figure less the difference above. Hold does not
+depend on the budgets, since every minimum delay is 0 ps. Input slack is taken with the port driven by
+BUFx4_ASAP7_75t_R and output slack with 5 fF on the port.
 
-==============================  ==============  ========================  ======  ======  ===========
-Ports (release 1.1 at 1.2 GHz)  Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
-==============================  ==============  ========================  ======  ======  ===========
-tx_in_data, tx_in_valid         +146.3          +100.5                    +196.4  +245.3  +20.8
-pt_in_data, pt_in_valid         +89.8           +32.5                     +128.4  +176.8  +12.7
-dac_out_data, dac_out_valid     +184.7          +130.9                    +201.2  +242.3  +48.1
-pt_out_data, pt_out_valid       +170.9          +113.7                    +169.3  +201.6  +57.0
-obs_in_data, obs_in_valid       +701.7          +615.9                    +695.4  +738.4  +30.0
-AXI4-Lite inputs                +343.3          +246.0                    +421.6  +510.6  +52.1
-AXI4-Lite outputs and irq       +675.6          +578.3                    +638.5  +671.5  +22.9
-==============================  ==============  ========================  ======  ======  ===========
+===========================  ==============  ========================  ======  ======  ===========
+Ports (grade1)               Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
+===========================  ==============  ========================  ======  ======  ===========
+tx_in_data, tx_in_valid      +199.7          +153.9                    +238.6  +278.7  +13.7
+pt_in_data, pt_in_valid      +35.0           -22.2                     +82.8   +142.8  +18.4
+dac_out_data, dac_out_valid  +171.4          +117.6                    +189.4  +231.1  +60.1
+pt_out_data, pt_out_valid    +172.9          +115.7                    +176.2  +210.1  +43.6
+obs_in_data, obs_in_valid    +736.2          +650.4                    +718.0  +754.7  +25.5
+AXI4-Lite inputs             +364.5          +267.2                    +428.2  +518.1  +56.0
+AXI4-Lite outputs and irq    +680.9          +583.6                    +641.8  +673.6  +24.1
+===========================  ==============  ========================  ======  ======  ===========
 
-pt_in is the thinnest port, with +32.5 ps against the old budget at SS.
+Every port meets the old budget but pt_in, which misses it by 22.2 ps at SS and meets it at TT and FF. Its worst path
+runs from pt_in_valid to the enable of the pass-through clock gate, which is also the block's worst setup path. A SoC at
+1.2 GHz must therefore give pt_in the grade's budget of 442.75 ps.
 
 Views
 ~~~~~
@@ -569,18 +569,21 @@ The grade's flow stitches its chains by its own placement, so their order and le
 test program must take the grade's ``sardoal_dpd_1200_scan_chains.txt``. The protocol of section Scan and of release
 1.2's scan capture does not change, and clk_scan stays at 100 MHz.
 
-============ ========== ====================================== ======================== ===================
-Chain        Domain     Length (release 1.1 at 1.2 GHz)        scan_out against scan_in Against release 1.1
-============ ========== ====================================== ======================== ===================
-0            clk_div2   1,222                                  true                     same order
-1            clk_div4   1,238                                  true                     same order
-2            clk_div4   1,238                                  true                     same order
-3            clk_div4   1,239                                  inverted                 same order
-4            clk_root   1,024                                  true                     same order
-5            clk_root   1,024                                  true                     same order
-6            clk_root   1,025                                  inverted                 same order
-7            clk_obs    280                                    true                     same order
-============ ========== ====================================== ======================== ===================
+=====  ========  ======  ========================  ====================================
+Chain  Domain    Length  scan_out against scan_in  Against release 1.1
+=====  ========  ======  ========================  ====================================
+0      clk_div2  1,222   true                      same registers, new order
+1      clk_div4  1,238   true                      same count, new order
+2      clk_div4  1,238   true                      same count, new order
+3      clk_div4  1,239   inverted                  same count, new order
+4      clk_root  1,024   true                      same count, new order
+5      clk_root  1,025   inverted                  one register more
+6      clk_root  1,025   inverted                  same count, new order
+7      clk_obs   280     true                      same registers, new order
+=====  ========  ======  ========================  ====================================
+
+The lengths are grade1's. engine_active_q, the grade's one new register, is at chain 4, position 180 of grade1's chain
+file; chain 5 is the one that grew, since the stitch by placement rebalances the clk_root chains.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -588,16 +591,14 @@ Supply current
 At 1.2 GHz every register and macro switches 13% more often. The macros are read every cycle of their clocks, so the
 macro power that sign-off adds for the IR-drop analysis scales with the clock ratio 1.2 / 1.0625 as well, to 2.83, 2.26
 and 0.68 mW for each fakeregfile_64x64, fakeram_256x64 and fakeram7_128x64 (13.69 mW for the six macros instead of
-12.10 mW). The grade's sign-off reports the power at its own clocks. Taken from release 1.1's sign-off, the dynamic power
-is scaled by the clock ratio, the leakage is kept and the added macro power is replaced by the grade's.
+12.10 mW). The grade's sign-off reports the power at its own clocks.
 
-===================================== ==========================================
-Figure                                Value (release 1.1 at 1.2 GHz, estimate)
-===================================== ==========================================
-Power of one copy, TT, workload run   49.6 mW at 1.0625 GHz
-Power of one copy at 1.2 GHz          55.9 mW
-Current of one copy at 0.7 V          79.9 mA
-===================================== ==========================================
+===================================== ================================================================
+Figure                                Value (grade1, estimate)
+===================================== ================================================================
+Power of one copy, TT, workload run   56.4 mW at clk_root 833.333 ps (release 1.1: 49.6 mW at 1.0625 GHz)
+Current of one copy at 0.7 V          80.6 mA
+===================================== ================================================================
 
 The SoC grid must carry this current for both copies at once within the drop budget of section Power and IR drop. Like
 every power figure here, it rests on the macros' typical-only views and is an estimate.
@@ -628,17 +629,17 @@ Grade      Crossing                            T_c (ps) t_launch    t_setup    t
 1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   95.0        10.6       1776.8   8.2e62 years 2.1e24 years 15.2 years
 1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   96.5        11.7       1774.2   6.3e62 years 1.9e24 years 14.4 years
 1.0625 GHz both pointers                                                                3.6e62 years 1.0e24 years 7.4 years
-1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   95.0        10.6       1561.1   2.8e53 years 3.5e19 years 58.3 days
-1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   96.5        11.7       1558.5   2.1e53 years 3.1e19 years 55.3 days
-1.2 GHz    both pointers                                                                1.2e53 years 1.6e19 years 28.4 days
+1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   100.0       8.8        1557.9   2.0e53 years 3.0e19 years 54.7 days
+1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   94.6        11.1       1561.0   2.7e53 years 3.5e19 years 58.1 days
+1.2 GHz    both pointers                                                                1.2e53 years 1.6e19 years 28.2 days
 ========== =================================== ======== =========== ========== ======== ============ ============ ==========
 
-The 1.0625 GHz rows are release 1.1's database. The 1.2 GHz rows take the same paths (release 1.1 at 1.2 GHz) at the
-grade's periods. The overflow toggle is left out, since it changes only when a push meets a full FIFO. The figures are
-for one copy, and the SoC's two copies fail twice as often together. At tau 20 ps or below no failure is expected in
-any lifetime at either grade. At 50 ps the grade falls from years to weeks, because 216 ps less resolution time divides
-the figure by e^(216 / 50), about 75, and the faster clocks by another 1.28. If the SoC finds the figure too low, a third
-flop in each synchronizer is the remedy, which spends the FIFO's one-word margin.
+The 1.0625 GHz rows are release 1.1's database, the 1.2 GHz rows grade1's. The overflow toggle is left out, since it
+changes only when a push meets a full FIFO. The figures are for one copy, and the SoC's two copies fail twice as often
+together. At tau 20 ps or below no failure is expected in any lifetime at either grade. At 50 ps the grade falls from
+years to weeks, because about 216 ps less resolution time divides the figure by about e^(216 / 50), some 75, and the
+faster clocks by another 1.28. If the SoC finds the figure too low, a third flop in each synchronizer is the remedy,
+which spends the FIFO's one-word margin.
 
 The formula holds only if the phase of clk_obs against clk_root wanders, so that the data edges fall anywhere in the
 capture period. clk_obs must therefore not be locked to clk_root, for example by deriving both from one PLL with a fixed

@@ -86,7 +86,10 @@ Check                            Result on the final database (sign-off's export
 ``grade-crossings``              3 of 3; the table states engine_active_q's window (doc/grade_1200/crossings.rst)
 ``grade-cap-analysis``           4 of 4; scan_en setup +3,476.8 ps at SS; capture hold +27.2 / +21.7 / +13.3 ps at SS / TT
                                  / FF, as sign-off reads it; both bad inputs refused
-``grade-handoff``                @@HANDOFF@@
+``grade-handoff``                views, period checks, ``models-qa`` and ``models-qa-bad`` pass; ``views-check`` fails: 5 of
+                                 18 slack comparisons (setup only) differ from sign-off's by 1.09 to 1.69 ps against 1 ps,
+                                 because the views read the flow's SPEF of the ECO database, whose escaped names leave
+                                 the passthrough clock trees without wires; ``views-check-bad`` fails with it
 ===============================  ========================================================================================
 
 What failed or was not run
@@ -100,3 +103,4 @@ What failed or was not run
 * clk_div4 skew at SS reads 81.6 ps in our clock check on sign-off's extraction, against 80.
 * The run is not the one-commit chain; ``make grade-1200`` (with release 1.0 and 1.1 rebuilt beside it) was not run.
 * The floorplan and scan check (``place-check``) was not run on the grade's placement.
+* ``grade-figures`` ran on the final database; pt_in misses the 1.0625 GHz budget by 22.2 ps at SS (integration notes).

@@ -255,7 +255,7 @@ Closed, with the run that shows it:
   behind the annotation check, one corner and mode a session. `make grade-eco-bad` gives it the flow's own database,
   and it stops on 37 unannotated drivers of the passthrough clock trees.
 - Own checks, hand-off and figures of the grade: `make grade-own`, `grade-crossings`, `grade-cap-analysis`,
-  `grade-handoff` and `grade-figures` (on grade1: own checks 9 of 10, the clock check failing on clk_div4 skew; crossing table 3 of 3; capture analysis 4 of 4, scan_en setup +3,476.8 ps at SS; hand-off @@HANDOFF@@).
+  `grade-handoff` and `grade-figures` (on grade1: own checks 9 of 10, the clock check failing on clk_div4 skew; crossing table 3 of 3; capture analysis 4 of 4, scan_en setup +3,476.8 ps at SS; hand-off: views, their period check and the model QA with its bad input pass; views-check fails, because 5 of its 18 slack comparisons (setup only) differ from sign-off's by 1.09 to 1.69 ps against its 1 ps tolerance, and views-check-bad fails with it).
 - Leftovers of the study: the specification's engine rate reads 224 cycles a row, as the engine document gives, and
   grade_paths.tcl's unclassified detection and ideal-clock columns are fixed and seen to fail on bad inputs
   (`make grade-study-unclassified-bad`, `grade-study-ideal-bad`).
@@ -274,6 +274,12 @@ Open:
 - The integration notes' grade section carries figures from release 1.1's database at the grade's constraints (port
   margins, supply current, chains, synchronizer paths); `make grade-figures` regenerates them from the grade's final
   database, which has not been done for grade1.
+- The grade's views-check: the views read the flow's SPEF of the ECO's database, which was written from sign-off's
+  export, and that SPEF escapes the '/' in the passthrough trees' names while the database does not, so those trees
+  lose their wires in the fresh session (the same fault the own checks met, mended there by reading sign-off's
+  extraction). The fresh session's setup differs from sign-off's by up to 1.69 ps. The fix is the same for the views.
+- pt_in misses the 1.0625 GHz grade's budget by 22.2 ps at SS (it meets the grade's own by +35.0 ps); the integration
+  notes tell the SoC to give pt_in the grade's budget.
 - The four-state reset simulation of the grade runs at 941 ps clocks in its bench (the simulation has no delays), and
   it can't see a fault in the new register, since the engine stays idle there; the assertion bench covers it.
 
