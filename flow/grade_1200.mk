@@ -6,6 +6,8 @@
 #   - SARDOAL_GRADE=1200, which the constraints and the clock-tree hook read (flow/sdc/grade_1200.tcl);
 #   - the pins, placed and fixed from release 1.1's pin table (grade_1200/pins.tcl);
 #   - a repair stage between placement and the clock tree (scripts/grade_place_repair.tcl);
+#   - a buffer of its own for each macro clock pin, and clk_div4's trees balanced closer
+#     (flow/hooks/post_cts.tcl);
 #   - six threads, so that release 1.0 and 1.1 can be rebuilt beside it at their own eight.
 # Each stage's written SDC is checked for clk_root at the grade's period (scripts/check_period.py),
 # since the constraints fall back to the 1.0625 GHz grade when SARDOAL_GRADE is unset.
@@ -22,11 +24,16 @@ GRADE_OBJECTS = $(GRADE_WORK)/objects/asap7/sardoal_dpd/$(GRADE_VARIANT)
 override GRADE_CORES := 6
 GRADE_ROOT_PS = 833.333
 GRADE_REPAIR_MARGIN = 140
+# Clock tree (flow/hooks/post_cts.tcl): a buffer of its own for every macro clock pin, and
+# clk_div4's two trees balanced again to within 10 ps of each other's mean
+GRADE_MACRO_REACH = 0
+GRADE_BALANCE_WITHIN = clk_div4 10
 GRADE_PIN_SOURCE = $(FLOW_RESULTS)/../swap_irq/6_final.odb
 
 # ABC_CLOCK_PERIOD_IN_PS is given for the record only: the flow's synthesis script maps for area
 # and does not read it (the trial's netlist was the same bit for bit at 833 and 941 ps).
 GRADE_MAKE = SARDOAL_GRADE=1200 SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
+  SARDOAL_MACRO_REACH=$(GRADE_MACRO_REACH) SARDOAL_BALANCE_WITHIN='$(GRADE_BALANCE_WITHIN)' \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(GRADE_WORK) \
@@ -143,7 +150,13 @@ grade-flow-timing:
 grade-signoff:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_FINAL_VARIANT) $(SIGNOFF_RECORD) \
 	  --out $(GRADE_SIGNOFF)
-.PHONY: grade-flow-timing grade-signoff
+
+# The release bars on the grade's final database (nothing may be open), in a folder of its own
+# beside the full sign-off that the own checks and the hand-off read
+grade-release:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_FINAL_VARIANT) --release \
+	  --out $(BUILD)/signoff/grade_1200_release
+.PHONY: grade-flow-timing grade-signoff grade-release
 
 # ECO of the routed database, as a flow variant of its own, on sign-off's export of the flow's
 # result and its extraction (make grade-flow-timing): slew and setup at SS in mode func, hold at FF
@@ -209,10 +222,12 @@ grade-eco-bad:
 # The grade from a clean checkout, at one commit. Two lanes side by side: release 1.0's flow at its
 # eight threads, its timing, hold ECO and extraction, and release 1.1's ECO, which give the start
 # of sign-off's [frozen] check; and the grade's flow at six threads, sign-off's timing of its result
-# and the grade's ECO. Then the grade's full sign-off, and its own checks and hand-off side by side.
+# and the grade's ECO. Then the pin table written again from release 1.1's rebuilt database and
+# compared with the committed one, the grade's full sign-off, and its own checks and hand-off side
+# by side.
 # Each step writes a log of its own in build/grade_1200/logs, printed when its lane ends.
 GRADE_CHAIN_LOGS = $(GRADE_BUILD)/logs
-GRADE_CHAIN_STEPS = release_lane grade_lane grade_signoff grade_own grade_handoff grade_crossings grade_capture
+GRADE_CHAIN_STEPS = release_lane grade_lane grade_pins grade_signoff grade_own grade_handoff grade_crossings grade_capture
 grade_stamp = echo "=== `date -u +%H:%M:%S` $(1)"
 grade_side = ( $(MAKE) --no-print-directory $(1) > $(GRADE_CHAIN_LOGS)/$(2).log 2>&1; echo $$? > $(GRADE_CHAIN_LOGS)/$(2).status ) &
 grade_show = tail -40 $(GRADE_CHAIN_LOGS)/$(1).log; echo "=== $(1) exit `cat $(GRADE_CHAIN_LOGS)/$(1).status`"
@@ -245,6 +260,9 @@ grade-1200:
 	@$(call grade_stamp,release lane beside the grade lane)
 	@$(call grade_side,grade-release-lane,release_lane) $(call grade_side,grade-lane,grade_lane) \
 	wait; $(call grade_show,release_lane); $(call grade_show,grade_lane)
+	@$(call grade_stamp,pin table from release 1.1's rebuilt database)
+	@$(MAKE) --no-print-directory grade-pins > $(GRADE_CHAIN_LOGS)/grade_pins.log 2>&1; echo $$? > $(GRADE_CHAIN_LOGS)/grade_pins.status; \
+	$(call grade_show,grade_pins)
 	@$(call grade_stamp,sign-off of the grade)
 	@if [ `cat $(GRADE_CHAIN_LOGS)/release_lane.status``cat $(GRADE_CHAIN_LOGS)/grade_lane.status` = 00 ]; then \
 	  $(MAKE) --no-print-directory grade-signoff GRADE_FINAL_VARIANT=$(GRADE_ECO_VARIANT) > $(GRADE_CHAIN_LOGS)/grade_signoff.log 2>&1; \

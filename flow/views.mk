@@ -6,6 +6,11 @@ VIEWS_WORK ?= $(VIEWS_DIR)_work
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/eco
 VIEWS_THREADS ?= 2
+# Database and extraction that the view and SDC sessions time. By default the flow's own files; the
+# 1.2 GHz grade gives sign-off's export and extraction, since the flow's extraction of its ECO
+# database leaves the pass-through trees unannotated there (flow/grade_handoff.mk).
+VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SESSION_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
 # Scan chain order, register by register, as the flow stitched it (the hold ECO keeps it)
 VIEWS_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
@@ -38,14 +43,14 @@ VIEWS_LIBERTY_CORNERS = $(VIEWS_CORNERS) $(filter-out $(VIEWS_CORNERS),$(MODELS_
 
 # One openroad session for each view: (settings, log stem)
 view_session = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && \
-  VIEW_ODB=$(VIEWS_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_RESULTS)/6_final.spef $(1) \
+  VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_SESSION_SPEF) $(1) \
   openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(FLOW_ROOT)/scripts/write_views.tcl \
   > $(VIEWS_WORK)/views_$(2).log 2>&1
 
 # One openroad session for each mode and corner: (mode, corner)
 sdc_session = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && \
   SDC_MODE=$(1) SDC_CORNER=$(call views_upper,$(2)) SDC_SOURCE=$(FLOW_ROOT)/flow/sdc/$(1).sdc \
-  SDC_LIBERTY='$(views_libs_$(2))' SDC_ODB=$(VIEWS_RESULTS)/6_final.odb SDC_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+  SDC_LIBERTY='$(views_libs_$(2))' SDC_ODB=$(VIEWS_ODB) SDC_SPEF=$(VIEWS_SESSION_SPEF) \
   SDC_RAW=$(VIEWS_WORK)/$(1)_$(2)_raw.sdc SDC_OUT=$(VIEWS_DIR)/$(VIEWS_NAME)_$(1)_$(2).sdc \
   openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(FLOW_ROOT)/scripts/write_sdc.tcl \
   > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 && echo "views: $(VIEWS_NAME)_$(1)_$(2).sdc"

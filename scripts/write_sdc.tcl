@@ -18,7 +18,10 @@ foreach file [setting SDC_LIBERTY] {
   read_liberty $file
 }
 read_db [setting SDC_ODB]
+# The extraction's own hierarchy divider: '/' in the flow's, '|' in sign-off's
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER [setting SDC_SPEF]] 1]
 read_spef [setting SDC_SPEF]
+sta::set_path_divider /
 
 # Mode constraints, as sign-off reads them after the tree
 set ::clock_tree_built 1

@@ -41,7 +41,10 @@ if {[set driverless [optional VIEW_SDC_DRIVERLESS]] ne ""} {
   set sdc_file $driverless
 }
 read_sdc $sdc_file
+# The extraction's own hierarchy divider: '/' in the flow's, '|' in sign-off's
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER [setting VIEW_SPEF]] 1]
 read_spef [setting VIEW_SPEF]
+sta::set_path_divider /
 
 set library [optional VIEW_LIBRARY]
 if {$library eq ""} {

@@ -106,9 +106,85 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# scan_mode's port buffer (flow/hooks/post_global_place.tcl) drives the divider gates' SE pins,
+# which the tree step puts in the middle of their trees, up to 110 um north of it. The net is held
+# by case analysis in every mode, so repair_design leaves it alone, and sign-off read 342.9 ps at
+# SS against 320 on three of those pins (run grade1). The port buffer gets a stronger cell, and
+# its loads more than 30 um north of it a buffer of their own at their centroid.
+proc mode_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+proc mode_net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [mode_net_pins $net] {
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
+      }
+    }
+  }
+  return $worst
+}
+proc mode_net_repeater {} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_mode_port_buffer} [$inst getName]]} {
+      set driver $inst
+    }
+  }
+  if {$driver eq ""} {
+    error "grade_eco: no scan_mode port buffer"
+  }
+  set net [[$driver getFirstOutput] getNet]
+  puts [format "ECO mode net: %s from %s (%s), worst slew %.1f ps before" [$net getName] [$driver getName] \
+    [[$driver getMaster] getName] [mode_net_worst_slew $net]]
+  set y0 [[$driver getBBox] yMax]
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {[$box yMin] - $y0 > $reach} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "grade_eco: no load of [$net getName] lies more than 30 um north of its driver"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {double($sum_x) / [llength $loads] / $dbu}]
+  set y [expr {double($sum_y) / [llength $loads] / $dbu}]
+  replace_cell [get_cells [$driver getName]] BUFx12f_ASAP7_75t_L
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name scan_mode_north -net_name scan_mode_north
+  set north [[lindex [sta::sta_to_db_pin [lindex $loads 0]] 0] getNet]
+  set buffer ""
+  foreach iterm [$north getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  puts [format "ECO mode net: %d loads on %s at (%.1f, %.1f) um, worst slew %.1f ps there and %.1f ps on the port buffer's net, before routing" \
+    [llength $loads] $buffer $x $y [mode_net_worst_slew $north] [mode_net_worst_slew $net]]
+}
+
 remove_fillers
 global_route -start_incremental
 if {$kind eq "setup"} {
+  mode_net_repeater
   # Slew first: sign-off's limit is the library's 320 ps, which the flow's estimates met and the
   # extraction does not on a few long nets (scan_mode to the gates' SE pins).
   repair_design -slew_margin [setting ECO_SLEW_MARGIN] -verbose

@@ -3,8 +3,22 @@
 source $::env(SARDOAL_FLOW_DIR)/hooks/common.tcl
 source $::env(SARDOAL_FLOW_DIR)/hooks/clock_common.tcl
 
-# Farthest that a macro's clock pin hangs on a leaf directly, in um
+# Farthest that a macro's clock pin hangs on a leaf directly, in um. The 1.2 GHz grade gives 0
+# (SARDOAL_MACRO_REACH), so that every macro clock pin gets a buffer of its own: a leaf that also
+# drives a macro pin broke the kit's 60 ps clock-pin slew at TT there (run grade1).
 set ::sardoal_macro_reach 20.0
+if {[info exists ::env(SARDOAL_MACRO_REACH)] && $::env(SARDOAL_MACRO_REACH) ne ""} {
+  set ::sardoal_macro_reach $::env(SARDOAL_MACRO_REACH)
+}
+# Clocks whose own trees are balanced again among themselves, each with how far below its latest
+# tree's mean the others may stay, in ps, as a list of clock and figure (SARDOAL_BALANCE_WITHIN).
+# The 1.2 GHz grade gives clk_div4 10: with the releases' 25 ps for all trees together, clk_div4's
+# free tree stayed 62 ps before its engine tree on sign-off's extraction, and clk_div4's skew read
+# 81.6 ps against 80 (run grade1).
+set ::sardoal_balance_within {}
+if {[info exists ::env(SARDOAL_BALANCE_WITHIN)]} {
+  set ::sardoal_balance_within $::env(SARDOAL_BALANCE_WITHIN)
+}
 
 proc sardoal_pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -179,6 +193,9 @@ sardoal_attach_macro_clocks
 
 sardoal_report_trees slow
 sardoal_balance_trees slow {clk_root clk_div2 clk_div4} BUFx2_ASAP7_75t_L 25 10
+foreach {clock behind} $::sardoal_balance_within {
+  sardoal_balance_trees slow [list $clock] BUFx2_ASAP7_75t_L $behind 10
+}
 detailed_placement
 estimate_parasitics -placement
 # The port budgets move with the balanced trees.
