@@ -277,3 +277,11 @@ grade-1200:
 	@$(call grade_stamp,end)
 	@cd $(GRADE_CHAIN_LOGS) && for step in $(GRADE_CHAIN_STEPS); do echo "$$step exit `cat $$step.status`"; done; \
 	test `cat $(addsuffix .status,$(GRADE_CHAIN_STEPS)) | tr -d '0\n' | wc -c` -eq 0
+
+# Worst path of each class (scripts/grade_paths.tcl) on the grade's signed-off database, at SS and
+# FF in every mode, on sign-off's export and extraction
+GRADE_PATHS_OUT ?= $(GRADE_BUILD)/paths
+.PHONY: grade-paths
+grade-paths:
+	$(MAKE) --no-print-directory grade-study-sta GRADE_STUDY_GRADE=1200 GRADE_STUDY_SIGNOFF=$(GRADE_SIGNOFF) \
+	  GRADE_STUDY_OUT=$(GRADE_PATHS_OUT) GRADE_STUDY_CORNERS="SS FF" GRADE_STUDY_JOBS=3
