@@ -239,6 +239,21 @@ Synthesis keeps the area-driven script. The trial's netlist was the same bit for
 repair stage after placement the rotator has +76 ps at SS after routing (it had -97.1 ps on release 1.1's database),
 so a timing-driven synthesis is not needed for the grade.
 
+The second run (runs/grade2.rst, the one-commit chain) added three more, each from a figure of grade1:
+
+* Every macro clock pin gets a buffer of its own (``GRADE_MACRO_REACH = 0`` in flow/grade_1200.mk, read by the tree
+  hook). With the releases' reach of 20 um, two actuator leaves drove a fakeregfile_64x64 clock pin on top of 16 to 20
+  flops, and clock-pin slew at TT read 72.5 ps against 60. grade2 reads 37.0 ps.
+* clk_div4's two trees are balanced again among themselves, to within 10 ps of the engine tree's mean
+  (``GRADE_BALANCE_WITHIN``). The first pass over all trees leaves a tree up to 25 ps behind the latest, and on
+  sign-off's extraction the free tree ended 62 ps before the engine tree: clk_div4 skew read 81.6 ps at SS. grade2
+  reads 64.8 ps.
+* The ECO's setup session splits the scan_mode port buffer's net: the port buffer becomes BUFx12f and its loads more
+  than 30 um north of it (the four divider gates' SE pins, which the tree step puts in the middle of their trees, the
+  root mux's select input and the first repeater, six in all) get a BUFx6f of their own at their centroid. The net is held by case analysis in every mode, so
+  repair_design leaves it alone; sign-off read 342.9 ps at SS there in grade1, and grade2's worst slew at SS is
+  281.9 ps, on another net.
+
 The engine gate's register closed its path as expected: the enable of ``u_gate_div4_engine`` now starts at
 ``engine_reset_bit`` with about +101 ps after the tree, and the long path from ``fit_rows`` ends at
 ``engine_active_q``, +140.6 ps at SS. The fallback of a fifth CORDIC stage was not taken.

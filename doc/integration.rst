@@ -491,8 +491,8 @@ Figures from the database
 The port margins, the synchronizer paths, the supply current and the scan chains below rest on the grade's routed
 database and its sign-off. ``make grade-figures`` reads them (sign-off's export and extraction, behind the annotation
 check, sign-off's report.json and power table, and the chain file of the grade's flow) and writes the tables into
-build/grade_1200_figures. The figures here are those of run grade1, whose sign-off is not yet a pass (open: slew on one
-net at SS and clock-pin slew at TT), so they can still move by a few picoseconds before the grade is handed off.
+build/grade_1200_figures. The figures here are those of run grade2, whose database is the one signed off and handed
+off (``SIGNOFF PASS`` with ``--release``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -520,18 +520,18 @@ depend on the budgets, since every minimum delay is 0 ps. Input slack is taken w
 BUFx4_ASAP7_75t_R and output slack with 5 fF on the port.
 
 ===========================  ==============  ========================  ======  ======  ===========
-Ports (grade1)               Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
+Ports (grade2)               Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
 ===========================  ==============  ========================  ======  ======  ===========
-tx_in_data, tx_in_valid      +199.7          +153.9                    +238.6  +278.7  +13.7
-pt_in_data, pt_in_valid      +35.0           -22.2                     +82.8   +142.8  +18.4
-dac_out_data, dac_out_valid  +171.4          +117.6                    +189.4  +231.1  +60.1
-pt_out_data, pt_out_valid    +172.9          +115.7                    +176.2  +210.1  +43.6
-obs_in_data, obs_in_valid    +736.2          +650.4                    +718.0  +754.7  +25.5
-AXI4-Lite inputs             +364.5          +267.2                    +428.2  +518.1  +56.0
-AXI4-Lite outputs and irq    +680.9          +583.6                    +641.8  +673.6  +24.1
+tx_in_data, tx_in_valid      +192.3          +146.5                    +235.2  +275.7  +17.6
+pt_in_data, pt_in_valid      +36.4           -20.9                     +84.2   +144.7  +18.7
+dac_out_data, dac_out_valid  +177.9          +124.1                    +194.0  +234.5  +60.1
+pt_out_data, pt_out_valid    +159.8          +102.6                    +166.2  +201.8  +49.6
+obs_in_data, obs_in_valid    +733.6          +647.8                    +715.2  +752.3  +23.9
+AXI4-Lite inputs             +361.6          +264.3                    +427.4  +514.0  +55.0
+AXI4-Lite outputs and irq    +682.0          +584.7                    +643.1  +674.7  +24.2
 ===========================  ==============  ========================  ======  ======  ===========
 
-Every port meets the old budget but pt_in, which misses it by 22.2 ps at SS and meets it at TT and FF. Its worst path
+Every port meets the old budget but pt_in, which misses it by 20.9 ps at SS and meets it at TT and FF. Its worst path
 runs from pt_in_valid to the enable of the pass-through clock gate, which is also the block's worst setup path. A SoC at
 1.2 GHz must therefore give pt_in the grade's budget of 442.75 ps.
 
@@ -582,8 +582,8 @@ Chain  Domain    Length  scan_out against scan_in  Against release 1.1
 7      clk_obs   280     true                      same registers, new order
 =====  ========  ======  ========================  ====================================
 
-The lengths are grade1's. engine_active_q, the grade's one new register, is at chain 4, position 180 of grade1's chain
-file; chain 5 is the one that grew, since the stitch by placement rebalances the clk_root chains.
+The lengths are grade2's, the same as grade1's. engine_active_q, the grade's one new register, is at chain 4, position
+180 of grade2's chain file; chain 5 is the one that grew, since the stitch by placement rebalances the clk_root chains.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -594,10 +594,10 @@ and 0.68 mW for each fakeregfile_64x64, fakeram_256x64 and fakeram7_128x64 (13.6
 12.10 mW). The grade's sign-off reports the power at its own clocks.
 
 ===================================== ================================================================
-Figure                                Value (grade1, estimate)
+Figure                                Value (grade2, estimate)
 ===================================== ================================================================
-Power of one copy, TT, workload run   56.4 mW at clk_root 833.333 ps (release 1.1: 49.6 mW at 1.0625 GHz)
-Current of one copy at 0.7 V          80.6 mA
+Power of one copy, TT, workload run   56.6 mW at clk_root 833.333 ps (release 1.1: 49.6 mW at 1.0625 GHz)
+Current of one copy at 0.7 V          80.9 mA
 ===================================== ================================================================
 
 The SoC grid must carry this current for both copies at once within the drop budget of section Power and IR drop. Like
@@ -629,12 +629,12 @@ Grade      Crossing                            T_c (ps) t_launch    t_setup    t
 1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   95.0        10.6       1776.8   8.2e62 years 2.1e24 years 15.2 years
 1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   96.5        11.7       1774.2   6.3e62 years 1.9e24 years 14.4 years
 1.0625 GHz both pointers                                                                3.6e62 years 1.0e24 years 7.4 years
-1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   100.0       8.8        1557.9   2.0e53 years 3.0e19 years 54.7 days
-1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   94.6        11.1       1561.0   2.7e53 years 3.5e19 years 58.1 days
-1.2 GHz    both pointers                                                                1.2e53 years 1.6e19 years 28.2 days
+1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   99.5        8.7        1558.5   2.1e53 years 3.1e19 years 55.3 days
+1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   94.3        11.2       1561.2   2.8e53 years 3.5e19 years 58.4 days
+1.2 GHz    both pointers                                                                1.2e53 years 1.6e19 years 28.4 days
 ========== =================================== ======== =========== ========== ======== ============ ============ ==========
 
-The 1.0625 GHz rows are release 1.1's database, the 1.2 GHz rows grade1's. The overflow toggle is left out, since it
+The 1.0625 GHz rows are release 1.1's database, the 1.2 GHz rows grade2's. The overflow toggle is left out, since it
 changes only when a push meets a full FIFO. The figures are for one copy, and the SoC's two copies fail twice as often
 together. At tau 20 ps or below no failure is expected in any lifetime at either grade. At 50 ps the grade falls from
 years to weeks, because about 216 ps less resolution time divides the figure by about e^(216 / 50), some 75, and the

@@ -46,7 +46,11 @@ grade1     c793aae +         1.2 GHz grade: flow at 833  +35.0      0           
            grade_1200/       placement, two ECO rounds,
            rtl.patch         full sign-off (FAIL:
                              slew)
+grade2     c793aae +         1.2 GHz grade from one      +36.4      0            +11.8 (FF)  0         0     13,618 cells,
+           swap_irq +        commit (make grade-1200),                                                       2,468 macros
+           grade_1200/       ECO, full sign-off; PASS
+           rtl.patch         with --release
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) and ``grade1.rst`` (the grade's first full run). The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) ``grade1.rst`` (the grade's first full run) and ``grade2.rst`` (the grade from one commit, signed off). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

@@ -65,8 +65,8 @@ Open, each listed in `signoff/pending` or in `runs/`:
 - the Liberty models carry no arcs for the AXI4-Lite port, which the netlist, SPEF and SDC must time, and keep only the
   late clock-to-output, so hold at SoC registers behind the outputs reads 16 to 60 ps too good at SS; release 1.2's
   models correct both
-- the 1.2 GHz grade, `sardoal_dpd_1200`, is built and meets setup and hold at every mode and corner, but is not yet
-  signed off: clock-pin slew at TT, slew on one net at SS and clk_div4 skew stay open (section 1.2 GHz grade below)
+- the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
+  1.3; what stays open about it is in the section 1.2 GHz grade below
 
 ## Hand-off
 
@@ -202,7 +202,7 @@ Open:
   stages are released as they are; sign-off judges their results on its own export and passes (runs/clean4.rst).
 - No Liberty model of mode capture (the harness doesn't need one), and the shift models have no early companion.
 
-## 1.2 GHz grade: built, not yet signed off
+## 1.2 GHz grade: signed off (release 1.3)
 
 The SoC family also needs the block for radios that sample at 1.2 GS/s. The grade `sardoal_dpd_1200` is release 1.1's
 function implemented again for clk_root at 833.333 ps, as a drop-in with the same outline, pins, macros and scan
@@ -210,78 +210,84 @@ ports (doc/specification.rst, section Speed grade 1.2 GHz; plan and as-built not
 are signoff/sardoal_dpd_1200.limits.toml and its configuration signoff/sardoal_dpd_1200.toml, in `func`, `shift` and
 `capture`, with `[frozen]` holding ports, pins, pin order and outline to release 1.1's final database. Releases 1.0,
 1.1 and 1.2 are unchanged: the grade has its own sources (build/grade_1200/src, from grade_1200/rtl.patch on release
-1.1's patched RTL), work folder, flow variant and thread count (six).
+1.1's patched RTL), work folder, flow variant and thread count (six), and the flow settings it adds default to the
+releases' values.
 
-![Routed 1.2 GHz grade after its ECO](runs/grade1_layout.png)
+![Routed 1.2 GHz grade after its ECO, run grade2](runs/grade2_layout.png)
 
-The figures below come from the run grade1 (runs/grade1.rst), a development run in this checkout: the grade's flow at
-`8a80ecc` (with the tree hook's fix of `30bc828` for the tree step onward), then its ECO at `9d9055d` on sign-off's
-export of the flow's result, then the full sign-off with the files of `02576b4` (sign-off started a minute before that commit was made, on the same content). It is not the one-commit chain that
-`make grade-1200` runs; that run is still to be made.
+The figures below come from the run grade2 (runs/grade2.rst): `make grade-1200` in a fresh clone of `3297bf7` with an
+empty build/, which rebuilt release 1.0 and 1.1 beside the grade and took 224 minutes. On the same build,
+`signoff run signoff/sardoal_dpd_1200.toml --release` at `41f1b12` ends
+`SIGNOFF PASS sardoal_dpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults`. `41f1b12` differs
+from `3297bf7` in signoff/pending only, among the files that sign-off reads: the chain's own sign-off had failed on
+the two pending rows of grade1's slew items, under which nothing failed any more.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | clk_root 833.333 ps, clk_div2 and axi_aclk 1.667 ns, clk_div4 3.333 ns, clk_obs 1.667 ns | as specified, checked in every stage's SDC | flow, sign-off `sdc`, grade1 |
-| Setup slack, func | at least 0 at SS, TT, FF | +35.0, +140.0, +200.1 ps | signoff `slack`, grade1 |
-| Hold slack, func | at least 0 at SS, TT, FF | +27.2, +21.7, +13.3 ps | signoff `slack`, grade1 |
-| Setup and hold, shift and capture | at least 0 at SS, TT, FF | setup +5,182.5 ps or more; hold +27.2, +21.7, +13.3 ps in both modes | signoff `slack`, grade1 |
-| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (768 pins) | signoff `frozen`, grade1 |
-| Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | bench `workload`, grade1 |
-| Skew within each domain | at most 80 ps | SS 57.1 / 69.4 / **81.6** / 4.1 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 64.3 | own `clock-check`, grade1 |
-| Skew at crossing registers | at most 80 ps | SS 58.4 (clk_div2 pairs), 43.4 (clk_div4 pairs) | own `clock-check`, grade1 |
-| Insertion delay | 350 ps clk_root, 420 ps divided | SS 345.0 / 363.9 / 344.1 ps | own `clock-check`, grade1 |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | **72.5 ps** on 25 pins | signoff `clocks`, grade1 |
-| Slew | at most 320 ps | **342.9 ps** on 3 pins at SS | signoff `electrical`, grade1 |
-| Hold buffers | under 8% of cell area | 2.45% (333.5 um2) | own `layout-check`, grade1 |
-| SLVT share | at most 28% of cells | 12.65% (13,690 of 108,200) | own `layout-check`, grade1 |
-| IR drop (estimate, typical macro views, scaled macro power) | at most 3% | 2.54% | signoff `ir`, grade1 |
-| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow, signoff `routing`, `drc`, `lvs`, grade1 |
-| Placed cells | size check: 1.5 times 96,000 synthesized | 108,200 routed; 108,414 synthesized | signoff `size`, grade1 |
-| Power (estimate) | none | 56.4 mW at TT, 30.6 mW of it in the macros (49.6 mW in release 1.1 at 1.0625 GHz) | signoff `power`, grade1 |
+| Clock | clk_root 833.333 ps, clk_div2 and axi_aclk 1.667 ns, clk_div4 3.333 ns, clk_obs 1.667 ns | as specified, checked in every stage's SDC | flow, sign-off `sdc`, grade2 |
+| Setup slack, func | at least 0 at SS, TT, FF | +36.4, +141.4, +201.9 ps | signoff `slack`, grade2 |
+| Hold slack, func | at least 0 at SS, TT, FF | +37.0, +22.3, +11.8 ps | signoff `slack`, grade2 |
+| Setup and hold, shift and capture | at least 0 at SS, TT, FF | setup +5,183.8 ps or more; hold +37.0, +22.3, +13.6 ps in both modes | signoff `slack`, grade2 |
+| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (768 pins); the pin table written again from the rebuilt release 1.1 database equals the committed one | signoff `frozen`, `make grade-pins`, grade2 |
+| Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | bench `workload`, grade2 |
+| Skew within each domain | at most 80 ps | SS 26.2 / 62.3 / 64.8 / 4.3 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 56.8 | own `clock-check`, grade2 |
+| Skew at crossing registers | at most 80 ps | SS 55.3 (clk_div2 pairs), 36.7 (clk_div4 pairs); FF 65.2, 39.7 | own `clock-check`, grade2 |
+| Insertion delay | 350 ps clk_root, 420 ps divided | SS 315.9 / 360.5 / 346.3 ps; FF 184.4 / 241.0 / 220.4 | own `clock-check`, grade2 |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | 37.0 ps | signoff `clocks`, grade2 |
+| Slew, capacitance | at most 320 ps, Liberty's | 281.9 ps at SS; 20.93 of 23.04 fF | signoff `electrical`, grade2 |
+| Hold buffers | under 8% of cell area | 2.56% (349.2 um2) | own `layout-check`, grade2 |
+| SLVT share | at most 28% of cells | 12.63% (13,694 of 108,419) | own `layout-check`, grade2 |
+| IR drop (estimate, typical macro views, scaled macro power) | at most 3% | 2.54% VDD, 2.49% VSS | signoff `ir`, grade2 |
+| Routing | M2 to M7, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean | flow, signoff `routing`, `drc`, `lvs`, grade2 |
+| Placed cells | size check: 1.5 times 96,000 synthesized | 108,419 routed; 108,414 synthesized | signoff `size`, grade2 |
+| Power (estimate) | none | 56.6 mW at TT, 30.6 mW of it in the macros (49.6 mW in release 1.1 at 1.0625 GHz) | signoff `power`, grade2 |
 
 Closed, with the run that shows it:
+- Sign-off: `SIGNOFF PASS` with `--release` on grade2's build, in `func`, `shift` and `capture` at SS, TT and FF, with
+  `[frozen]` against release 1.1 (above).
 - The RTL change of GR-1: `engine_active_q`, a clk_root register loading `engine_active` at the phase 2 to 3 edge, with
   an immediate assertion against `engine_active` at every clk_div4 tick. The grade's bench passes all twelve runs with
-  it (`make grade-bench`, and sign-off's `bench` in grade1). `make grade-assert-bad` builds the bench with sign-off's
+  it (`make grade-bench`, and sign-off's `bench` in grade2). `make grade-assert-bad` builds the bench with sign-off's
   Verilator options on the plain register of GR-1 (tests/cases/grade_gate_bad.patch) and sees the assertion fail at
   the first clk_div4 tick after release, 29 ns into `reset_engine` and `workload`. Sign-off's `rtl` and `equiv` pass on
   the grade's RTL and netlist. The fallback of a fifth CORDIC stage was not needed.
 - The flow at the grade (`make grade-gds`): pins placed and fixed from release 1.1's pin table (grade_1200/pins.tcl,
-  written by scripts/pin_table.tcl, `make grade-pins` writes it again and compares), the clock-tree hook's build clocks
-  from the grade's file, the repair stage after placement (worst setup at SS with placement parasitics from +87.4 to
-  +140.0 ps, SLVT 12.70%), and the clk_root period of every stage's SDC checked (`make grade-period-bad` sees the check
-  refuse the 1.0625 GHz constraints). Synthesis keeps the area-driven script, for the reason in doc/grade_1200.rst.
+  written by scripts/pin_table.tcl; `make grade-pins` writes it again and compares), the clock-tree hook's build clocks
+  from the grade's file, the repair stage after placement, a clock buffer of its own for every macro clock pin,
+  clk_div4's two trees balanced again among themselves, and the clk_root period of every stage's SDC checked (`make
+  grade-period-bad` sees the check refuse the 1.0625 GHz constraints). Synthesis keeps the area-driven script, for the
+  reason in doc/grade_1200.rst.
 - The ECO of the routed database (`make grade-eco`, flow/eco/grade_eco.tcl): on sign-off's export and extraction,
-  behind the annotation check, one corner and mode a session. `make grade-eco-bad` gives it the flow's own database,
-  and it stops on 37 unannotated drivers of the passthrough clock trees.
-- Own checks, hand-off and figures of the grade: `make grade-own`, `grade-crossings`, `grade-cap-analysis`,
-  `grade-handoff` and `grade-figures` (on grade1: own checks 9 of 10, the clock check failing on clk_div4 skew; crossing table 3 of 3; capture analysis 4 of 4, scan_en setup +3,476.8 ps at SS; hand-off: views, their period check and the model QA with its bad input pass; views-check fails, because 5 of its 18 slack comparisons (setup only) differ from sign-off's by 1.09 to 1.69 ps against its 1 ps tolerance, and views-check-bad fails with it).
-- Leftovers of the study: the specification's engine rate reads 224 cycles a row, as the engine document gives, and
-  grade_paths.tcl's unclassified detection and ideal-clock columns are fixed and seen to fail on bad inputs
-  (`make grade-study-unclassified-bad`, `grade-study-ideal-bad`).
+  behind the annotation check, one corner and mode a session, with the scan_mode port net split in its setup session.
+  `make grade-eco-bad` gives it the flow's own database, and it stops on 37 unannotated drivers of the passthrough
+  clock trees.
+- Own checks on grade2's database, each with its bad input: `make grade-own` 10 of 10 (clock trees, clock trees under
+  clk_scan, layout shares, scan shift through the eight chains of 1,222 / 1,238 / 1,238 / 1,239 / 1,024 / 1,025 /
+  1,025 / 280 registers with `engine_active_q` at chain 4 position 180, and the four-state reset simulation),
+  `grade-crossings` 3 of 3 (doc/grade_1200/crossings.rst states the new register's window), `grade-cap-analysis` 4
+  of 4 (scan_en setup +3,478.3 ps at SS).
+- Hand-off (`make grade-handoff`), 8 of 8: the views with the grade's names, the period check of their func SDC,
+  `views-check` (18 of 18 slack comparisons equal to sign-off's, now that the view sessions read sign-off's export and
+  extraction), the model QA (30 comparisons within 10 ps) and each bad input; doc/grade_1200/views.rst.
+- Worst path of each class at SS and FF in every mode (`make grade-paths`, in runs/grade2.rst): no class fails.
+- The integration notes' grade section, with figures from grade2's database (`make grade-figures`): port margins of
+  both grades, supply current 80.9 mA at TT for 56.6 mW (estimate), the scan chains and the synchronizer MTBF (28.4
+  days for both pointers at tau 50 ps and 1.2 GHz, 7.4 years at 1.0625 GHz).
+
+Release 1.3 is the commit tagged `v1.3`. It holds releases 1.0, 1.1 and 1.2 with their make targets (`make signoff`
+rebuilds and signs off all three) and the grade (`make grade-1200`, then `make grade-release`). The flow settings that
+the grade added default to the releases' values: grade2's release lane rebuilt release 1.1's routed database with them,
+and it is the same file bit for bit as clean4's (SHA-256 of 6_final.odb); the GDS files of the two runs differ and were
+not compared further, and `make signoff` itself was not run again at this commit.
 
 Open:
-- Not signed off. The grade's sign-off in grade1 ends `SIGNOFF FAIL sardoal_dpd_1200 (not signed off): 27 passed; failed: electrical; open: clocks`. The electrical row was added to signoff/pending while that run was going, so the run counts it as failed. Two items stand in signoff/pending with
-  their causes: clock-pin slew at TT (72.5 ps against 60 on 25 register pins; the tree hook hangs SRAM clock pins
-  directly on two 20-sink leaves of the actuator) and slew at SS (342.9 ps against 320 on the scan_mode port buffer's
-  net to the divider gates' SE pins). Both fixes change the flow or the ECO's first session and need the routing run
-  again.
-- Our clock check reads clk_div4 skew at SS of 81.6 ps against 80 on sign-off's extraction (79.2 ps on the flow's);
-  `grade_1200_skew_clk_div4` in signoff/pending.
-- `make grade-1200`, the chain from one commit with releases 1.0 and 1.1 rebuilt beside the grade, is written but was
-  not run; grade1 ran its stages one by one in this checkout across several commits. `--release` was not run, and
-  the grade is not tagged.
-- The integration notes' grade section carries figures from release 1.1's database at the grade's constraints (port
-  margins, supply current, chains, synchronizer paths); `make grade-figures` regenerates them from the grade's final
-  database, which has not been done for grade1.
-- The grade's views-check: the views read the flow's SPEF of the ECO's database, which was written from sign-off's
-  export, and that SPEF escapes the '/' in the passthrough trees' names while the database does not, so those trees
-  lose their wires in the fresh session (the same fault the own checks met, mended there by reading sign-off's
-  extraction). The fresh session's setup differs from sign-off's by up to 1.69 ps. The fix is the same for the views.
-- pt_in misses the 1.0625 GHz grade's budget by 22.2 ps at SS (it meets the grade's own by +35.0 ps); the integration
-  notes tell the SoC to give pt_in the grade's budget.
+- The grade's row in runs/signoff.csv is grade1's; grade2's runs compared against it (`record` passed) and did not
+  write it again.
+- The floorplan and scan check (`place-check`) was not run on the grade's placement.
 - The four-state reset simulation of the grade runs at 941 ps clocks in its bench (the simulation has no delays), and
   it can't see a fault in the new register, since the engine stays idle there; the assertion bench covers it.
+- pt_in misses the 1.0625 GHz grade's budget at SS (it meets the grade's own); the integration notes tell the SoC to
+  give pt_in the grade's budget.
 
 ## Build
 
@@ -302,7 +308,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
-| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.1 rebuilt beside it (about four hours by grade1's stage times and clean4's, not yet run); `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad` are the bad inputs of the assertion, the period check and the ECO's annotation check |
+| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad` are the bad inputs of the assertion, the period check and the ECO's annotation check |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
 
