@@ -32,8 +32,7 @@ request, ``fifo_pop`` and ``row_valid``, so these outputs stay low while the clo
 
 A command that is not allowed has no effect in the unit: ``capture_start`` is taken only when
 ``capture_busy`` and ``rows_busy`` are both low, and ``rows_start`` only when the unit is idle
-and ``capture_done`` is set. If both arrive together, the capture wins. The register block
-answers the refused cases with SLVERR.
+and ``capture_done`` is set. The register block answers the refused cases with SLVERR.
 
 Capture
 -------
@@ -68,7 +67,8 @@ both writes stop after sample 511.
 
 A capture ends bad when, at a pop edge, the FIFO is empty (underflow) or ``overflow_event`` is
 high. ``capture_busy`` then drops at once, ``capture_bad`` is set and ``capture_done`` stays
-low, so no row pass can start. ``overflow_event`` is ignored before pop 0, because the FIFO is
+low (STATUS.capture_done, which shows any ended capture, reads 1), so no row pass can start.
+``overflow_event`` is ignored before pop 0, because the FIFO is
 normally full and dropping words while the unit is idle, and those old drops still reach the
 read side for a few cycles after the flush. A capture waits without limit for the first three
 words, so a missing observation stream leaves ``capture_busy`` set until CONTROL.capture_reset.
@@ -84,13 +84,16 @@ words, so a missing observation stream leaves ``capture_busy`` set until CONTROL
      - capture end, good or bad
    * - ``capture_done``
      - good capture end
-     - next command edge, capture reset
+     - next ``capture_start`` edge, capture reset
    * - ``capture_bad``
      - underflow or overflow at a pop
-     - next command edge, capture reset
+     - next ``capture_start`` edge, capture reset
    * - ``rows_busy``
      - ``rows_start`` accepted
      - last row taken, or nothing left to send
+
+``rows_start`` leaves ``capture_done`` and ``capture_bad`` as they are, so one capture can feed
+several row passes.
 
 Observation FIFO and clk_obs phase
 ----------------------------------

@@ -153,7 +153,9 @@ Refill
 ------
 
 When FIT_ROWS rows have been taken (FIT_ROWS = 0 never fits) the engine stops taking rows,
-waits until the rotator is empty and raises ``refill``. The solver then works through these
+waits until the rotator is empty and raises ``refill``. A fit starts once the rows taken since
+the last fit or engine reset number FIT_ROWS or more, so writing FIT_ROWS below that count
+starts it at once. The solver then works through these
 steps with one 65-bit adder, a radix-4 Booth multiplier that takes one cycle per two multiplier
 bits, and a restoring divider that takes one cycle per quotient bit. The divider keeps its
 remainder, divisor and quotient in the registers of the multiplier, and the operands of every
@@ -173,8 +175,10 @@ product are taken straight from the macro.
    last table write and the port toggles swap_request. ``refill`` falls one cycle later, so a
    software swap can never meet the engine's request.
 
-A refill takes 18,811 clk_div4 cycles with three taps and 18,976 with four (71 us). Rows that
-arrive meanwhile wait at the handshake, and the RLS state carries on into the next fit.
+A refill takes 18,811 clk_div4 cycles with three taps and 18,976 with four (71 us) when every
+diagonal of R is non-zero. Each zero diagonal, as left by a fit of fewer rows than unknowns,
+takes 64 cycles off, because the solver skips both of its divisions. Rows that arrive meanwhile
+wait at the handshake, and the RLS state carries on into the next fit.
 
 Host requests
 -------------

@@ -63,14 +63,15 @@ A sample presented with tx_in_valid = 1 at a clk_root edge leaves on dac_out exa
 The actuator takes one sample per cycle and does not stall. A cycle with tx_in_valid = 0 enters the tap delay line as zero,
 so a sample that follows a gap sees zeros in place of the missing samples on its delayed taps, and the output for that cycle
 carries dac_out_valid = 0. While ``tables_valid`` (STATUS bit 7) is 0, dac_out_data equals tx_in_data of 13 cycles earlier,
-bit for bit. After the first swap each output sample is computed from one table half, selected by STATUS.bank, for all
-its taps. The arithmetic is in doc/actuator.rst.
+bit for bit, when that cycle had tx_in_valid = 1, and 0 when it had tx_in_valid = 0. After the first swap each output
+sample is computed from one table half, selected by STATUS.bank, for all its taps. The arithmetic is in doc/actuator.rst.
 
 Pass-through
 ~~~~~~~~~~~~
 
 pt_out_valid follows pt_in_valid by exactly 2 clk_root cycles. When pt_out_valid = 1, pt_out_data equals pt_in_data of 2
-cycles earlier. When pt_out_valid = 0, pt_out_data keeps the last word that was passed with valid set.
+cycles earlier. When pt_out_valid = 0, pt_out_data keeps the last word that was passed with valid set, except that the
+first clk_root edge after rst_n falls may load the word in flight.
 
 Observation input
 ~~~~~~~~~~~~~~~~~
@@ -88,15 +89,18 @@ idle slave sees axi_awvalid and axi_wvalid both high at an axi_aclk edge, it rai
 the next cycle, and the write is accepted at the following edge. A read is accepted in the same way with axi_arready, one
 cycle after the idle slave sees axi_arvalid. A request is thus accepted at the second edge that sees it, and the master
 must hold it until then as AXI requires. The response (axi_bvalid or axi_rvalid) is held with its data until the master
-takes it with axi_bready or axi_rready. No new transaction is accepted until the response has been taken.
+takes it with axi_bready or axi_rready. No new transaction is accepted until the response has been taken. The slave
+is idle after the edge that takes a response, so a request held meanwhile raises its ready outputs at the next edge and
+is accepted at the second edge after the response edge.
 
 Every ready and valid output and irq comes from a clk_div2 register through one AND gate, and no output depends
 combinationally on an AXI input, so both sides of the port have the 850 ps budgets against axi_aclk.
 An address whose low two bits are not zero is unmapped and gets SLVERR, whatever its upper bits.
 
-If a write and a read are both presented in one cycle while the slave is idle, the write is done first and the read is
-accepted after the write response has been taken. A read therefore returns the value after the write, for example a read
-of IRQ_STATUS presented together with a write of 1 to one of its bits returns that bit cleared.
+A write counts as presented when axi_awvalid and axi_wvalid are both high, and a read presented with only one of them
+is taken first. If a write and a read are both presented in one cycle while the slave is idle, the write is done first
+and the read is accepted after the write response has been taken. A read therefore returns the value after the write,
+for example a read of IRQ_STATUS presented together with a write of 1 to one of its bits returns that bit cleared.
 
 A response is given at most 16 axi_aclk cycles after the transaction is accepted. Register accesses and refused
 window accesses answer in less. A table write, a software swap and a coefficient read go to the clk_div4 domain and are
@@ -114,7 +118,7 @@ write with axi_wstrb other than 4'hF                               SLVERR       
 write to a read-only register or window                            SLVERR       none
 read of a write-only register (COMMAND) or the table window        see below    COMMAND reads 0 with OKAY; the table window
                                                                                 gives SLVERR
-COMMAND bit not allowed (see COMMAND)                              SLVERR       none for any bit of that write
+COMMAND bit not allowed, or more than one bit set (see COMMAND)    SLVERR       none for any bit of that write
 REF_WINDOW or OBS_WINDOW read while capture_busy, rows_busy or     SLVERR       none
 CONTROL.capture_reset is set
 TABLE_WINDOW write (gain or slope) to a tap at or above TAPS       SLVERR       none
@@ -152,6 +156,9 @@ Offset          Name             Access   Reset       Contents
 
 Unused bits of a register read as 0 and ignore writes. All reset values are those after rst_n.
 
+LOOP_DELAY is taken at capture_start, and ALIGN_OFFSET and ROW_COUNT at rows_start. A later write acts on the next
+capture or row pass.
+
 CONTROL
 ~~~~~~~
 
@@ -176,7 +183,7 @@ Bit   Field            Accepted when
 2     table_swap       engine_refill = 0 and swap_pending = 0
 ===== ================ ======================================================================================
 
-A write with several bits set is accepted only if all the bits that are set are accepted, and then acts on all of them.
+A write with more than one of bits 0 to 2 set gets SLVERR and does nothing.
 A write of 0 is accepted and does nothing.
 
 STATUS
@@ -210,7 +217,7 @@ Bit   Field            Set when
 ===== ================ ======================================================================================
 
 Writing 1 to an IRQ_STATUS bit clears it. An event in the same cycle as the write that clears its bit leaves the bit set.
-irq is the OR of IRQ_STATUS & IRQ_ENABLE and is registered on axi_aclk.
+irq is the OR of IRQ_STATUS & IRQ_ENABLE, registered one axi_aclk cycle behind them.
 
 swap_done is set when a swap request is acknowledged: STATUS.swap_pending falls and STATUS.bank has changed. Both
 happen at the one clk_root edge where the actuator takes swap_ack (section Swap handshake). The register block keeps
@@ -240,9 +247,10 @@ Windows
 
 The reference and observation windows read one 16 + 16-bit sample per address as {Q[15:0], I[15:0]}. Reference sample i
 is the dac_out data register at the (i + 1)-th clk_div2 edge after the capture_start edge. The buffer thus holds one
-in two transmitted samples. Observation sample k is the (k + LOOP_DELAY - 8)-th word popped from the FIFO after the flush.
-Between captures both windows are readable, until rows_start. The buffers keep their contents through all resets, and only
-a capture overwrites them.
+in two transmitted samples. The capture_start edge is the second clk_div2 edge after the edge that accepts the COMMAND
+write. Observation sample k is the (k + LOOP_DELAY - 8)-th word popped from the FIFO after the flush. Between
+captures both windows are readable, until rows_start. The buffers keep their contents through all resets, and only a
+capture overwrites them.
 
 The table window is write-only. For the address 0x2000 + offset, tap = offset[9:8], bin = offset[7:3], and offset[2]
 selects the word.
