@@ -118,6 +118,26 @@ of 100 in power) below the uncorrected residual, and must come within -40 dB of 
 amplifier output, the tables swapped in by that fit must reduce the normalized error against the transmitted signal by at
 least 6 dB. The float reference model/loop.py computes the same figures for three and four taps.
 
+The residual, the uncorrected residual and the distance to the float fit are sums over the N fitted rows, with row n
+weighted by lambda^(N-1-n) (lambda = 1 - 2^-FORGET_K), and each is taken relative to the weighted sum of ``|d|^2``.
+For a row u of basis terms, its desired sample d and coefficients a, the residual is ``|d - u a|^2``. The uncorrected
+residual takes a as 1 for tap 0, order 1, and 0 for every other coefficient. The distance to the float fit is
+``|u (a - a_float)|^2``, where a_float is the weighted least-squares fit of the same rows.
+
+The amplifier model (model/pa.py) is a memory polynomial of orders k = 1, 3 and 5 at x(n), x(n-2) and x(n-4), with
+full scale 1.0. Input x(n-2m) adds ``c x(n-2m) |x(n-2m)|^(k-1)`` for each order k, with these coefficients c:
+
+============ ================ ================ ================
+Input        Order 1          Order 3          Order 5
+============ ================ ================ ================
+x(n)         1.0              -0.10 + 0.04j    -0.03 - 0.01j
+x(n-2)       0.04 - 0.03j     -0.02 + 0.01j    0.005
+x(n-4)       -0.015 + 0.01j   0.008 - 0.004j   0
+============ ================ ================ ================
+
+The test signal is band-limited complex noise, scaled to an RMS level of 0.27 of full scale and then clipped at an
+amplitude of 0.8.
+
 Units
 -----
 

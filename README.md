@@ -21,9 +21,10 @@ verdict is `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels an
 | Engine rate | at most 240 clk_div4 cycles a row | 224 | bench `workload` |
 | Coverage | 90% of lines and branches | 97.8% lines, 97.0% branches | signoff `coverage`, clean1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20); the survivor is proved equivalent (`make formal-tap`) | signoff `mutants`, clean1 |
-| Setup slack, func | at least 0 at SS, TT, FF | +35.7, +233.1, +281.3 ps | signoff `slack`, clean1 |
-| Hold slack, func | at least 0 at SS, TT, FF | +31.3, +11.2, +0.6 ps | signoff `slack`, clean1 |
-| Setup and hold slack, shift | at least 0 at SS, TT, FF | setup +5,164 or more ps; hold +36.9, +18.2, +6.4 ps | signoff `slack`, clean1 |
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +35.7, +233.1, +281.3 ps | signoff `slack`, clean1 |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +31.3, +11.2, +0.6 ps | signoff `slack`, clean1 |
+| Setup and hold slack, shift (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | setup +5,164 or more ps; hold +36.9, +18.2, +6.4 ps | signoff `slack`, clean1 |
+| Worst slack of the paths through the macros (estimate, typical macro views) | at least 0 at SS and FF | SS not reported, FF not reported | none: neither clean1 nor the crossing table of clean4 gives these paths a slack of their own |
 | Skew within each domain | at most 80 ps | SS 32.9 / 35.9 / 60.4 / 4.0 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 48.1 | own `clock-check`, clean1 |
 | Skew at crossing registers | at most 80 ps | SS 41.5 (clk_div2, 305 pairs), 43.0 (clk_div4, 654 pairs); FF 41.0, 44.1 | own `clock-check`, clean1 |
 | Insertion delay | 350 ps clk_root, 420 ps divided | SS 315.0 / 330.3 / 333.2 ps; FF 191.0 / 207.7 / 210.8 | own `clock-check`, clean1 |
@@ -225,9 +226,10 @@ the two pending rows of grade1's slew items, under which nothing failed any more
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | clk_root 833.333 ps, clk_div2 and axi_aclk 1.667 ns, clk_div4 3.333 ns, clk_obs 1.667 ns | as specified, checked in every stage's SDC | flow, sign-off `sdc`, grade2 |
-| Setup slack, func | at least 0 at SS, TT, FF | +36.4, +141.4, +201.9 ps | signoff `slack`, grade2 |
-| Hold slack, func | at least 0 at SS, TT, FF | +37.0, +22.3, +11.8 ps | signoff `slack`, grade2 |
-| Setup and hold, shift and capture | at least 0 at SS, TT, FF | setup +5,183.8 ps or more; hold +37.0, +22.3, +13.6 ps in both modes | signoff `slack`, grade2 |
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +36.4, +141.4, +201.9 ps | signoff `slack`, grade2 |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +37.0, +22.3, +11.8 ps | signoff `slack`, grade2 |
+| Setup and hold, shift and capture (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | setup +5,183.8 ps or more; hold +37.0, +22.3, +13.6 ps in both modes | signoff `slack`, grade2 |
+| Worst slack of the paths through the macros (estimate, typical macro views) | at least 0 at SS and FF | SS not reported, FF not reported | none: neither grade2's sign-off and class table nor its crossing table gives these paths a slack of their own |
 | Drop-in: ports, pins, pin order, outline | release 1.1's | equal (768 pins); the pin table written again from the rebuilt release 1.1 database equals the committed one | signoff `frozen`, `make grade-pins`, grade2 |
 | Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | bench `workload`, grade2 |
 | Skew within each domain | at most 80 ps | SS 26.2 / 62.3 / 64.8 / 4.3 ps (clk_root, clk_div2, clk_div4, clk_obs); FF at most 56.8 | own `clock-check`, grade2 |
