@@ -14,6 +14,7 @@ include flow/eco.mk
 include flow/swap_irq.mk
 include flow/grade_trial.mk
 include flow/grade_1200.mk
+include flow/release_1_4.mk
 include flow/grade_assert.mk
 include flow/grade_own.mk
 include flow/grade_handoff.mk
@@ -41,10 +42,9 @@ bench:
 swap-bench: swap-src
 	signoff run $(SWAP_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/swap_bench
 
-# Bench of the 1.2 GHz grade, on release 1.1's patched copy at the grade's periods
-GRADE_CONFIG = signoff/sardoal_dpd_1200.toml
-grade-bench: grade-src
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+# Bench of the 1.2 GHz grade on its sources at the grade's periods (make r14-bench: release 1.4's)
+grade-bench: $(GRADE_SOURCES)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_BENCH_OUT)
 
 # Bench, coverage and mutants as CI runs them
 function:

@@ -1,28 +1,80 @@
-# The 1.2 GHz grade, sardoal_dpd_1200: sources, flow and stage checks, included from the Makefile
+# The 1.2 GHz grade, sardoal_dpd_1200, and the same machinery for release 1.4 at 1.0625 GHz:
+# sources, flow and stage checks, included from the Makefile
 #
-# The grade is release 1.1's function with the grade's RTL change (grade_1200/rtl.patch), built in
+# The grade is release 1.4's function with the grade's RTL change (grade_1200/rtl.patch), built in
 # a work folder and variant of its own, so that build/flow and releases 1.0 to 1.2 are never
 # touched. Every setting is that of flow/config.mk, but for:
-#   - SARDOAL_GRADE=1200, which the constraints and the clock-tree hook read (flow/sdc/grade_1200.tcl);
+#   - SARDOAL_GRADE, which the constraints and the clock-tree hook read (flow/sdc/grade_*.tcl);
 #   - the pins, placed and fixed from release 1.1's pin table (grade_1200/pins.tcl);
 #   - a repair stage between placement and the clock tree (scripts/grade_place_repair.tcl);
 #   - a buffer of its own for each macro clock pin, and clk_div4's trees balanced closer
 #     (flow/hooks/post_cts.tcl);
 #   - six threads, so that release 1.0 and 1.1 can be rebuilt beside it at their own eight.
-# Each stage's written SDC is checked for clk_root at the grade's period (scripts/check_period.py),
+# Each stage's written SDC is checked for clk_root at the level's period (scripts/check_period.py),
 # since the constraints fall back to the 1.0625 GHz grade when SARDOAL_GRADE is unset.
 
+# Level that these targets build. GRADE_LEVEL=release_1_4 gives release 1.4, the 1.0625 GHz level
+# laid out again from its RTL as a drop-in for release 1.1 (make r14-*, flow/release_1_4.mk).
+GRADE_LEVEL ?= grade_1200
+
+# Release 1.4 keeps the grade's flow knobs (repair margin, macro reach, tree balance, ECO margins),
+# since each answers a figure of the layout (the loss from placement to routing, clock-pin slew,
+# skew, hold at FF) rather than the period. It runs at eight threads, as release 1.0's flow does.
+ifeq ($(GRADE_LEVEL),grade_1200)
+GRADE_SPEED = 1200
+GRADE_ROOT_PS = 833.333
+GRADE_ABC_PERIOD = 833
+override GRADE_CORES := 6
+GRADE_CONFIG = signoff/sardoal_dpd_1200.toml
+GRADE_SOURCES = grade-src
+GRADE_LABEL = the 1.2 GHz grade
+GRADE_NOUN = grade
+GRADE_OF = the grade's
+GRADE_PREFIX = grade
+GRADE_NAME = sardoal_dpd_1200
+GRADE_FUNC_NAME = $(GRADE_NAME)_func
+GRADE_VIEWS_TITLE = Sardoal-DPD 1.2 GHz grade hand-off views
+GRADE_HARNESS = $(FLOW_ROOT)/tests/cases/harness_1200
+GRADE_PERIOD_BAD_SDC = $(FLOW_ROOT)/tests/cases/period_1062.sdc
+GRADE_OTHER = 1.0625 GHz
+GRADE_NEW_REGISTER = u_clocks/engine_active_q
+GRADE_XPROP_MARK = engine_active_q
+GRADE_BENCH_OUT = $(BUILD)/signoff/grade_bench
+else ifeq ($(GRADE_LEVEL),release_1_4)
+GRADE_SPEED = 1062
+GRADE_ROOT_PS = 941.176
+GRADE_ABC_PERIOD = 941
+override GRADE_CORES := 8
+GRADE_CONFIG = signoff/sardoal_dpd_1_4.toml
+GRADE_SOURCES = r14-src
+GRADE_LABEL = release 1.4
+GRADE_NOUN = release 1.4
+GRADE_OF = release 1.4's
+GRADE_PREFIX = r14
+# The views keep release 1.2's file names, since release 1.4 replaces it in the SoC.
+GRADE_NAME = sardoal_dpd
+GRADE_FUNC_NAME = sardoal_dpd
+GRADE_VIEWS_TITLE = Sardoal-DPD release 1.4 hand-off views
+GRADE_HARNESS = $(FLOW_ROOT)/tests/cases/harness
+GRADE_PERIOD_BAD_SDC = $(GRADE_BUILD)/period_1200.sdc
+GRADE_OTHER = 1.2 GHz
+GRADE_NEW_REGISTER =
+GRADE_XPROP_MARK = flush_done_toggle
+GRADE_BENCH_OUT = $(BUILD)/signoff/release_1_4_bench
+else
+$(error GRADE_LEVEL must be grade_1200 or release_1_4, not $(GRADE_LEVEL))
+endif
+
 GRADE_DIR = $(FLOW_ROOT)/grade_1200
-GRADE_BUILD = $(BUILD)/grade_1200
+GRADE_BUILD = $(BUILD)/$(GRADE_LEVEL)
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_WORK = $(GRADE_BUILD)/flow
-GRADE_VARIANT = grade_1200
+GRADE_VARIANT = $(GRADE_LEVEL)
+GRADE_DOC = $(FLOW_ROOT)/doc/$(GRADE_LEVEL)
 GRADE_RESULTS = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_VARIANT)
 GRADE_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_VARIANT)
 GRADE_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_VARIANT)
 GRADE_OBJECTS = $(GRADE_WORK)/objects/asap7/sardoal_dpd/$(GRADE_VARIANT)
-override GRADE_CORES := 6
-GRADE_ROOT_PS = 833.333
 GRADE_REPAIR_MARGIN = 140
 # Clock tree (flow/hooks/post_cts.tcl): a buffer of its own for every macro clock pin, and
 # clk_div4's two trees balanced again to within 10 ps of each other's mean
@@ -32,7 +84,7 @@ GRADE_PIN_SOURCE = $(FLOW_RESULTS)/../swap_irq/6_final.odb
 
 # ABC_CLOCK_PERIOD_IN_PS is given for the record only: the flow's synthesis script maps for area
 # and does not read it (the trial's netlist was the same bit for bit at 833 and 941 ps).
-GRADE_MAKE = SARDOAL_GRADE=1200 SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
+GRADE_MAKE = SARDOAL_GRADE=$(GRADE_SPEED) SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
   SARDOAL_MACRO_REACH=$(GRADE_MACRO_REACH) SARDOAL_BALANCE_WITHIN='$(GRADE_BALANCE_WITHIN)' \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -40,7 +92,7 @@ GRADE_MAKE = SARDOAL_GRADE=1200 SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
   FLOW_VARIANT=$(GRADE_VARIANT) \
   NUM_CORES=$(GRADE_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  ABC_CLOCK_PERIOD_IN_PS=833 \
+  ABC_CLOCK_PERIOD_IN_PS=$(GRADE_ABC_PERIOD) \
   VERILOG_FILES="`ls $(GRADE_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' '`"
 
 grade_period = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_period.py --sdc $(GRADE_RESULTS)/$(1) --clock clk_root --period $(GRADE_ROOT_PS)
@@ -48,12 +100,12 @@ grade_period = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_period.py --sdc $(GRADE
 .PHONY: grade-src grade-pins grade-synth grade-floorplan grade-place grade-repair grade-cts grade-grt \
   grade-route grade-finish grade-gds grade-period-bad
 
-# The grade's sources: release 1.1's patched copy (RTL and bench), then the grade's RTL patch. The
-# copy is synchronized by content, so files that did not change keep their dates.
-grade-src: swap-src
+# The grade's sources: release 1.4's copy (RTL and bench), then the grade's RTL patch. The copy is
+# synchronized by content, so files that did not change keep their dates.
+grade-src: r14-src
 	rm -rf $(GRADE_SRC).new
 	mkdir -p $(GRADE_BUILD)
-	cp -r $(SWAP_SRC) $(GRADE_SRC).new
+	cp -r $(R14_SRC) $(GRADE_SRC).new
 	cd $(GRADE_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(GRADE_DIR)/rtl.patch
 	mkdir -p $(GRADE_SRC)
 	rsync -rc --delete $(GRADE_SRC).new/ $(GRADE_SRC)/
@@ -69,7 +121,7 @@ grade-pins:
 	  openroad -exit -no_init $(FLOW_ROOT)/scripts/pin_table.tcl > $(GRADE_BUILD)/pins.log 2>&1
 	diff $(GRADE_DIR)/pins.tcl $(GRADE_BUILD)/pins.tcl
 
-grade-synth: grade-src
+grade-synth: $(GRADE_SOURCES)
 	$(GRADE_MAKE) synth
 	$(call grade_period,1_synth.sdc)
 
@@ -120,10 +172,15 @@ grade-finish: grade-route
 
 grade-gds: grade-finish
 
-# The period check must refuse the 1.0625 GHz grade's written constraints.
-grade-period-bad:
-	if $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_period.py --sdc $(FLOW_ROOT)/tests/cases/period_1062.sdc \
-	  --clock clk_root --period $(GRADE_ROOT_PS); then echo "check_period passed the 1.0625 GHz constraints"; exit 1; fi
+# The period check must refuse the other grade's written constraints. Release 1.4's bad input is
+# the grade's bad input with the 1.2 GHz periods put in.
+grade-period-bad: $(GRADE_PERIOD_BAD_SDC)
+	if $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_period.py --sdc $(GRADE_PERIOD_BAD_SDC) \
+	  --clock clk_root --period $(GRADE_ROOT_PS); then echo "check_period passed the $(GRADE_OTHER) constraints"; exit 1; fi
+
+$(BUILD)/release_1_4/period_1200.sdc: $(FLOW_ROOT)/tests/cases/period_1062.sdc
+	mkdir -p $(dir $@)
+	sed -e '/^#/d' -e 's/941\.1760/833.3330/' -e 's/1882\.3530/1666.6670/' $< > $@
 
 # Pictures of the grade's placement and layout
 grade-place-image:
@@ -138,13 +195,13 @@ GRADE_FINAL_VARIANT ?= $(GRADE_VARIANT)
 GRADE_FINAL = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_FINAL_VARIANT)
 GRADE_CHAINS ?= $(GRADE_RESULTS)/scan_chains.txt
 GRADE_PLAN ?= $(GRADE_OBJECTS)/sardoal_floorplan.json
-GRADE_SIGNOFF ?= $(BUILD)/signoff/grade_1200
+GRADE_SIGNOFF ?= $(BUILD)/signoff/$(GRADE_LEVEL)
 
 # Sign-off's extraction and timing of the grade's flow result, whose export and parasitics the ECO
 # of the routed database reads. Its verdict is not taken, since the ECO has work to do.
 grade-flow-timing:
-	-SARDOAL_GRADE=1200 signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_VARIANT) \
-	  --only parasitics,slack --out $(BUILD)/signoff/grade_1200_flow
+	-SARDOAL_GRADE=$(GRADE_SPEED) signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_VARIANT) \
+	  --only parasitics,slack --out $(GRADE_FLOW_SIGNOFF)
 
 # Full sign-off of the grade's final database, with [frozen] against release 1.1
 grade-signoff:
@@ -155,7 +212,7 @@ grade-signoff:
 # beside the full sign-off that the own checks and the hand-off read
 grade-release:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(GRADE_FINAL_VARIANT) --release \
-	  --out $(BUILD)/signoff/grade_1200_release
+	  --out $(BUILD)/signoff/$(GRADE_LEVEL)_release
 .PHONY: grade-flow-timing grade-signoff grade-release
 
 # ECO of the routed database, as a flow variant of its own, on sign-off's export of the flow's
@@ -167,17 +224,17 @@ grade-release:
 # on scan_mode's net to the gates' SE pins and on one net of the engine's queue, and 382 pins
 # 1 nm taller than release 1.1's, from the first pin table's centres. The ECO's database stands in
 # for the fill stage, so the variant's final report and GDS steps run on it.
-GRADE_ECO_VARIANT = grade_1200_eco
+GRADE_ECO_VARIANT = $(GRADE_LEVEL)_eco
 GRADE_ECO_RESULTS = $(GRADE_WORK)/results/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
-GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/grade_1200_flow
+GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/$(GRADE_LEVEL)_flow
 GRADE_ECO_SETUP_MARGIN ?= 0
 GRADE_ECO_SLEW_MARGIN ?= 10
 GRADE_ECO_FUNC_HOLD_MARGIN ?= 5
 GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
-  SARDOAL_GRADE=1200 SARDOAL_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  SARDOAL_GRADE=$(GRADE_SPEED) SARDOAL_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   ECO_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl ECO_REPORTS=$(GRADE_ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(ECO_FILL_CELLS)' $(1) \
@@ -247,13 +304,13 @@ grade-release-lane:
 	@$(call grade_stamp,end of the release lane)
 
 grade-lane:
-	@$(call grade_stamp,grade flow)
+	@$(call grade_stamp,$(GRADE_NOUN) flow)
 	$(MAKE) --no-print-directory grade-gds
-	@$(call grade_stamp,timing of the grade's flow result)
+	@$(call grade_stamp,timing of $(GRADE_OF) flow result)
 	$(MAKE) --no-print-directory grade-flow-timing
-	@$(call grade_stamp,grade ECO)
+	@$(call grade_stamp,$(GRADE_NOUN) ECO)
 	$(MAKE) --no-print-directory grade-eco grade-eco-bad
-	@$(call grade_stamp,end of the grade lane)
+	@$(call grade_stamp,end of the $(GRADE_NOUN) lane)
 
 grade-1200:
 	@rm -rf $(GRADE_CHAIN_LOGS); mkdir -p $(GRADE_CHAIN_LOGS)
@@ -283,5 +340,5 @@ grade-1200:
 GRADE_PATHS_OUT ?= $(GRADE_BUILD)/paths
 .PHONY: grade-paths
 grade-paths:
-	$(MAKE) --no-print-directory grade-study-sta GRADE_STUDY_GRADE=1200 GRADE_STUDY_SIGNOFF=$(GRADE_SIGNOFF) \
+	$(MAKE) --no-print-directory grade-study-sta GRADE_STUDY_GRADE=$(GRADE_SPEED) GRADE_STUDY_SIGNOFF=$(GRADE_SIGNOFF) \
 	  GRADE_STUDY_OUT=$(GRADE_PATHS_OUT) GRADE_STUDY_CORNERS="SS FF" GRADE_STUDY_JOBS=3

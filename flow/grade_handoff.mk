@@ -1,27 +1,28 @@
-# 1.2 GHz grade: hand-off views and the figures of the integration notes, included from the Makefile
+# Hand-off views of the grade or release 1.4, and the grade's figures of the integration notes,
+# included from the Makefile
 
-# The views of release 1.2's hand-off, from the grade's final database and sign-off. File and
-# library names carry the grade (sardoal_dpd_1200_func_ss.lib, library sardoal_dpd_1200_func_ss),
-# while the cell, the LEF macro, the netlist module and the GDS top cell stay sardoal_dpd.
-GRADE_NAME = sardoal_dpd_1200
-GRADE_VIEWS_DIR ?= $(BUILD)/views_grade_1200
+# The views of release 1.2's hand-off, from the level's final database and sign-off. The grade's
+# file and library names carry the grade (sardoal_dpd_1200_func_ss.lib, library
+# sardoal_dpd_1200_func_ss), while the cell, the LEF macro, the netlist module and the GDS top cell
+# stay sardoal_dpd.
+GRADE_VIEWS_DIR ?= $(BUILD)/views_$(GRADE_LEVEL)
 GRADE_VIEWS_WORK ?= $(GRADE_VIEWS_DIR)_work
-GRADE_VIEWS_DOC ?= $(FLOW_ROOT)/doc/grade_1200/views.rst
+GRADE_VIEWS_DOC ?= $(GRADE_DOC)/views.rst
 GRADE_VIEWS_RUN ?= $(GRADE_FINAL_VARIANT)
 # The source is quoted in single quotes on its way to the document, so it must hold none.
-GRADE_VIEWS_SOURCE ?= the routed block of the 1.2 GHz grade
-GRADE_VIEWS = VIEWS_NAME=$(GRADE_NAME) VIEWS_FUNC_NAME=$(GRADE_NAME)_func \
+GRADE_VIEWS_SOURCE ?= the routed block of $(GRADE_LABEL)
+GRADE_VIEWS = VIEWS_NAME=$(GRADE_NAME) VIEWS_FUNC_NAME=$(GRADE_FUNC_NAME) \
   VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_WORK=$(GRADE_VIEWS_WORK) VIEWS_RESULTS=$(GRADE_FINAL) \
   VIEWS_SIGNOFF=$(GRADE_SIGNOFF) VIEWS_CHAINS=$(GRADE_CHAINS) \
   VIEWS_ODB=$(GRADE_SIGNOFF)/layout/final.odb VIEWS_SESSION_SPEF=$(GRADE_SIGNOFF)/parasitics/TT.spef \
   VIEWS_CORNERS="ss tt ff" VIEWS_MODES="func shift capture" VIEWS_AXI=1 VIEWS_EARLY=1 VIEWS_MODEL_MODES=shift \
-  MODELS_QA_CORNERS="ss tt ff" MODELS_QA_SDC=$(FLOW_ROOT)/tests/cases/harness_1200 \
+  MODELS_QA_CORNERS="ss tt ff" MODELS_QA_SDC=$(GRADE_HARNESS) \
   VIEWS_QA=$(GRADE_VIEWS_WORK)/models_qa/qa.tsv \
-  VIEWS_DOC=$(GRADE_VIEWS_DOC) VIEWS_RUN=$(GRADE_VIEWS_RUN) VIEWS_TARGET=grade-handoff \
-  VIEWS_TITLE="Sardoal-DPD 1.2 GHz grade hand-off views" VIEWS_SOURCE="$(GRADE_VIEWS_SOURCE)"
+  VIEWS_DOC=$(GRADE_VIEWS_DOC) VIEWS_RUN=$(GRADE_VIEWS_RUN) VIEWS_TARGET=$(GRADE_PREFIX)-handoff \
+  VIEWS_TITLE="$(GRADE_VIEWS_TITLE)" VIEWS_SOURCE="$(GRADE_VIEWS_SOURCE)"
 
-# Every step runs with SARDOAL_GRADE=1200 in its environment, because the constraints fall back to
-# the 1.0625 GHz grade without it. The period check of the delivered func constraints and its bad
+# Every step runs with the level's SARDOAL_GRADE in its environment, because the constraints fall
+# back to the 1.0625 GHz grade without it. The period check of the delivered func constraints and its bad
 # input run among the steps.
 GRADE_HANDOFF = views grade-views-period grade-period-bad views-check views-check-bad models-qa models-qa-bad views-doc
 
@@ -32,10 +33,10 @@ grade-handoff:
 	@passed=0; failed=0; \
 	for step in $(GRADE_HANDOFF); do \
 	  echo "=== $$step"; \
-	  if SARDOAL_GRADE=1200 $(MAKE) --no-print-directory $$step $(GRADE_VIEWS); then passed=$$((passed + 1)); \
+	  if SARDOAL_GRADE=$(GRADE_SPEED) $(MAKE) --no-print-directory $$step $(GRADE_VIEWS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "hand-off of the 1.2 GHz grade: $$passed passed, $$failed failed"; \
+	echo "hand-off of $(GRADE_LABEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 grade-views-period:

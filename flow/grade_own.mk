@@ -1,20 +1,23 @@
-# 1.2 GHz grade: own checks of the final database, crossing table and capture analysis, included from the Makefile
+# Own checks of the grade's or release 1.4's final database, crossing table and capture analysis,
+# included from the Makefile
 
-# The checks are those of the releases, run on the grade's final database (GRADE_FINAL) and its
+# The checks are those of the releases, run on the level's final database (GRADE_FINAL) and its
 # sign-off export (GRADE_SIGNOFF), with their outputs under GRADE_OWN_WORK. Every tool reads the
-# grade's constraints, so SARDOAL_GRADE goes into the environment of each target here. The three
+# level's constraints, so SARDOAL_GRADE goes into the environment of each target here. The three
 # main targets may run side by side, so each has a folder of its own.
 GRADE_OWN_WORK ?= $(GRADE_BUILD)/own
-GRADE_CROSS_DOC ?= $(FLOW_ROOT)/doc/grade_1200/crossings.rst
+GRADE_CROSS_DOC ?= $(GRADE_DOC)/crossings.rst
 
 GRADE_OWN_TARGETS = grade-own grade-scan-sim grade-xprop-sim grade-xprop-sim-bad grade-crossings \
   grade-crossings-table grade-crossings-register-bad grade-cap-analysis grade-cap-analysis-bad
 .PHONY: $(GRADE_OWN_TARGETS)
-$(GRADE_OWN_TARGETS): export SARDOAL_GRADE = 1200
+$(GRADE_OWN_TARGETS): export SARDOAL_GRADE = $(GRADE_SPEED)
 
-# Own checks, each with the bad input that it must refuse
+# Own checks, each with the bad input that it must refuse. Release 1.4 has no register of the
+# grade's to find on the chains.
+GRADE_SCAN_SIM = $(if $(GRADE_NEW_REGISTER),grade-scan-sim,scan-sim)
 GRADE_OWN = clock-check clock-check-scan clock-check-bad clock-check-scan-bad layout-check layout-check-bad \
-  grade-scan-sim scan-sim-bad grade-xprop-sim grade-xprop-sim-bad
+  $(GRADE_SCAN_SIM) scan-sim-bad grade-xprop-sim grade-xprop-sim-bad
 GRADE_OWN_FILES = FLOW_WORK=$(GRADE_OWN_WORK)/checks/flow FLOW_VARIANT=$(GRADE_VARIANT) \
   CHECK_ODB=$(GRADE_SIGNOFF)/layout/final.odb CHECK_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
   CHECK_SPEF_slow=$(GRADE_SIGNOFF)/parasitics/SS.spef CHECK_SPEF_fast=$(GRADE_SIGNOFF)/parasitics/FF.spef CHECK_PLAN=$(GRADE_PLAN) \
@@ -26,12 +29,11 @@ grade-own:
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(GRADE_OWN_FILES); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "own checks of the 1.2 GHz grade: $$passed passed, $$failed failed"; \
+	echo "own checks of $(GRADE_LABEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Scan shift, then the order that it was checked against: the registers at both ends of each
 # chain, and the place of the grade's new register
-GRADE_NEW_REGISTER = u_clocks/engine_active_q
 grade-scan-sim:
 	$(MAKE) --no-print-directory scan-sim
 	@awk '!/^#/ { count[$$1]++; if (!($$1 in first)) first[$$1] = $$3; last[$$1] = $$3; domain[$$1] = $$4 } \
@@ -41,10 +43,11 @@ grade-scan-sim:
 	            chain, domain[chain], count[chain], first[chain], last[chain]; \
 	        print "scan order: $(GRADE_NEW_REGISTER) " (place == "" ? "on no chain" : "at " place) }' $(SCAN_CHAINS)
 
-# Four-state reset simulation on the grade's sources. tests/xprop/run.sh reads the RTL folder
-# beside it, so it runs from a tree of links whose rtl is the grade's: every module is then the
-# grade's, dpd_regs of release 1.1 and dpd_clocks of the grade included. The compiled bench must
-# hold engine_active_q, which only the grade's dpd_clocks has.
+# Four-state reset simulation on the level's sources. tests/xprop/run.sh reads the RTL folder
+# beside it, so it runs from a tree of links whose rtl is the level's: every module is then the
+# level's, dpd_regs and dpd_clocks included. The compiled bench must hold a register that only the
+# level's RTL has: engine_active_q of the grade's dpd_clocks, or flush_done_toggle of release
+# 1.4's observation FIFO.
 grade_xprop_tree = test -f $(GRADE_SRC)/rtl/dpd_clocks.sv || { echo "xprop FAIL: no sources in $(GRADE_SRC)/rtl"; exit 1; }; \
   rm -rf $(1) && mkdir -p $(1)/tests/xprop && ln -s $(GRADE_SRC)/rtl $(1)/rtl && \
   ln -s $(FLOW_ROOT)/tests/xprop/run.sh $(FLOW_ROOT)/tests/xprop/xprop_tb.sv $(1)/tests/xprop/
@@ -53,9 +56,9 @@ grade-xprop-sim:
 	@echo "xprop: sources $(GRADE_SRC)/rtl, which differ from rtl/ in:" \
 	  `for file in $(GRADE_SRC)/rtl/*.sv; do cmp -s $$file $(FLOW_ROOT)/rtl/$${file##*/} || echo $${file##*/}; done`
 	$(SIMS_WORK)/xprop_grade/tree/tests/xprop/run.sh $(SIMS_WORK)/xprop_grade/run
-	grep -q 'engine_active_q' $(SIMS_WORK)/xprop_grade/run/xprop_tb.vvp
+	grep -q '$(GRADE_XPROP_MARK)' $(SIMS_WORK)/xprop_grade/run/xprop_tb.vvp
 
-# The grade's dpd_regs without the reset of bvalid_reg must show as unknown axi_bvalid.
+# The level's dpd_regs without the reset of bvalid_reg must show as unknown axi_bvalid.
 GRADE_XPROP_BAD = $(FLOW_ROOT)/tests/cases/xprop_grade_bvalid.sed
 grade-xprop-sim-bad:
 	@$(call grade_xprop_tree,$(SIMS_WORK)/xprop_grade_bad/tree)
@@ -64,27 +67,27 @@ grade-xprop-sim-bad:
 	test `diff $(GRADE_SRC)/rtl/dpd_regs.sv $(SIMS_WORK)/xprop_grade_bad/dpd_regs.sv | grep -c '^[<>]'` -eq 1
 	if $(SIMS_WORK)/xprop_grade_bad/tree/tests/xprop/run.sh $(SIMS_WORK)/xprop_grade_bad/run \
 	  $(SIMS_WORK)/xprop_grade_bad/dpd_regs.sv > $(SIMS_WORK)/xprop_grade_bad/run.log 2>&1; then \
-	  echo "xprop passed the grade's sources with a missing reset"; exit 1; fi
+	  echo "xprop passed $(GRADE_OF) sources with a missing reset"; exit 1; fi
 	grep -E '^(axi_bvalid|xprop FAIL)' $(SIMS_WORK)/xprop_grade_bad/run.log
 	grep -Eq '^axi_bvalid .* unknown +[1-9][0-9]* .*FAIL$$' $(SIMS_WORK)/xprop_grade_bad/run.log
 	test $$(grep -c ' FAIL$$' $(SIMS_WORK)/xprop_grade_bad/run.log) -eq 1
 
-# Crossing table of the grade on its sign-off export, with the windows at engine_active_q
+# Crossing table of the level on its sign-off export, with the grade's windows at engine_active_q
 GRADE_CROSSINGS = CROSS_ODB=$(GRADE_SIGNOFF)/layout/final.odb CROSS_SPEF_SS=$(GRADE_SIGNOFF)/parasitics/SS.spef \
   CROSS_SPEF_FF=$(GRADE_SIGNOFF)/parasitics/FF.spef CROSS_WORK=$(GRADE_OWN_WORK)/crossings \
-  CROSS_DOC=$(GRADE_CROSS_DOC) CROSS_TARGET=grade-crossings
-GRADE_CROSS_STEPS = grade-crossings-table crossings-bad grade-crossings-register-bad
+  CROSS_DOC=$(GRADE_CROSS_DOC) CROSS_TARGET=$(GRADE_PREFIX)-crossings
+GRADE_CROSS_STEPS = grade-crossings-table crossings-bad $(if $(GRADE_NEW_REGISTER),grade-crossings-register-bad)
 grade-crossings:
 	@passed=0; failed=0; \
 	for step in $(GRADE_CROSS_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(GRADE_CROSSINGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "crossing table of the 1.2 GHz grade: $$passed passed, $$failed failed"; \
+	echo "crossing table of $(GRADE_LABEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-cross_grade_document = $(call cross_document,$(1),$(2)) --engine-active-q \
-  --pairs SS=$(3)/pairs_SS.tsv --pairs FF=$(3)/pairs_FF.tsv
+cross_grade_document = $(call cross_document,$(1),$(2)) $(if $(GRADE_NEW_REGISTER),--engine-active-q \
+  --pairs SS=$(3)/pairs_SS.tsv --pairs FF=$(3)/pairs_FF.tsv)
 
 # Both corners, the clk_root period that each session read, then the document
 grade-crossings-table:
@@ -109,7 +112,7 @@ grade-crossings-register-bad:
 	  echo "crossing_table.py passed pairs without engine_active_q"; exit 1; fi
 	@grep '^FAIL SS pairs: no register pair from clk_div2 ends at u_clocks/engine_active_q' $(CROSS_WORK)/register_bad/document.log
 
-# Capture analysis of the grade's sign-off export at SS, TT and FF, then its bad inputs
+# Capture analysis of the level's sign-off export at SS, TT and FF, then its bad inputs
 GRADE_CAP_FILES = CAP_WORK=$(GRADE_OWN_WORK)/capture CAP_ANALYSIS_SIGNOFF=$(GRADE_SIGNOFF) \
   CAP_ANALYSIS_OUT=$(GRADE_OWN_WORK)/capture/analysis
 grade-cap-analysis:
@@ -122,10 +125,10 @@ grade-cap-analysis:
 	echo "=== grade-cap-analysis-bad"; \
 	if $(MAKE) --no-print-directory grade-cap-analysis-bad $(GRADE_CAP_FILES); then passed=$$((passed + 1)); else \
 	  failed=$$((failed + 1)); echo "=== grade-cap-analysis-bad FAILED"; fi; \
-	echo "capture analysis of the 1.2 GHz grade: $$passed passed, $$failed failed"; \
+	echo "capture analysis of $(GRADE_LABEL): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The analysis must refuse the flow's own database of the grade before the ECO, which the sign-off
+# The analysis must refuse the level's flow database before the ECO, which the sign-off
 # extraction of the final database does not annotate (escaped names, and the ECO's cells missing), and
 # scan_en launched 4.5 ns after the falling edge. After an ECO of
 # the routed database the final database is written from sign-off's export, so it can't serve.
