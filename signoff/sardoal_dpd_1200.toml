@@ -2,7 +2,7 @@ include = "signoff/sardoal_dpd_1200.limits.toml"
 design = "grade_1200/design.json"
 patience = 4
 
-# The 1.2 GHz grade: release 1.1's function with the grade's RTL change, built by make grade-gds
+# The 1.2 GHz grade: release 1.4's function with the grade's RTL change, built by make grade-gds
 # into build/grade_1200. -D variant=NAME judges another variant of the grade's flow, such as the
 # ECO of the routed database.
 [vars]
@@ -71,8 +71,8 @@ reason = "each 24-bit observation part is rounded to 16 bits by adding 2^7 and d
 # Observation crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_obs_fifo.rd_gray", "u_obs_fifo.rd_binary[3]"]
-reason = "Gray read pointer into clk_obs through dpd_sync; its top bit equals the binary pointer's, so synthesis keeps one register for both, named rd_binary[3]"
+from = ["u_obs_fifo.rd_gray"]
+reason = "the read side's Gray count of pops into clk_obs through dpd_sync; it moves by single steps only"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,6 +85,22 @@ scheme = "synchroniser"
 from = ["u_obs_fifo.overflow_toggle"]
 gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
 reason = "overflow toggle into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.flush_toggle"]
+reason = "flush request toggle from the read side into clk_obs through dpd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.flush_done_toggle"]
+gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
+reason = "flush-done toggle from the write side into clk_div2 through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_fifo.flush_point"]
+reason = "4-bit binary flush point, loaded by the write side one clk_obs cycle before it toggles flush_done_toggle and held until the next flush; the read side reads it only at the flush-done event, two or more of its cycles after the load"
 
 [[crossing]]
 scheme = "qualified"
