@@ -34,6 +34,11 @@ unit:
 	$(MAKE) -C tests/unit/control run BUILD=$(BUILD)/unit/control
 	BUILD_DIR=$(BUILD)/unit/engine sh tests/unit/engine/run.sh
 
+# Unit benches of the capture unit and the FIFO margin on release 1.4's patched copy
+r14-unit: r14-src
+	$(MAKE) -C tests/unit/capture run margin margin-bad ROOT=$(BUILD)/release_1_4/src BUILD=$(BUILD)/unit/release_1_4
+.PHONY: r14-unit
+
 # Top-level bench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -59,7 +64,7 @@ early: place
 # summary line counts them.
 # The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
 CI_FLOW_STEPS = place place-check place-check-bad early scan-sim-place scan-sim-place-bad
-CI_RTL_STEPS = function swap-bench grade-bench grade-assert-bad grade-period-bad unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
+CI_RTL_STEPS = function swap-bench r14-bench r14-unit grade-bench grade-assert-bad grade-period-bad unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
 CI_LOG = $(BUILD)/ci
 # The function lane shares the machine with the eight placement threads.
 CI_SIGNOFF_CORES = 6

@@ -48,7 +48,10 @@ on clk_root. Observation samples are the FIFO words rounded to 16 bits per part.
    * - E0
      - ``capture_busy`` and ``fifo_flush`` set, ``capture_done`` and ``capture_bad`` cleared
    * - E0 + 1
-     - FIFO flushed (read pointer moved to the synchronized write pointer), filling starts
+     - FIFO flush requested from the write side
+   * - E0 + 7, or E0 + 8 at some clk_obs phases
+     - FIFO flushed (read pointer moved to the flush point that the write side answered with),
+       filling starts
    * - E0 + 1 + i, i = 0 .. 511
      - reference sample i = ``ref_data`` held before the edge, that is, the value loaded at
        clk_root edge n0 + 2i + 1
@@ -65,13 +68,15 @@ as ``sat16((x24 + 128) >>> 8)``. Only the positive end can saturate, so a part o
 gives 32767. A sample pair is written to its macro one cycle after the odd sample arrives, and
 both writes stop after sample 511.
 
-A capture ends bad when, at a pop edge, the FIFO is empty (underflow) or ``overflow_event`` is
-high. ``capture_busy`` then drops at once, ``capture_bad`` is set and ``capture_done`` stays
-low (STATUS.capture_done, which shows any ended capture, reads 1), so no row pass can start.
-``overflow_event`` is ignored before pop 0, because the FIFO is
-normally full and dropping words while the unit is idle, and those old drops still reach the
-read side for a few cycles after the flush. A capture waits without limit for the first three
-words, so a missing observation stream leaves ``capture_busy`` set until CONTROL.capture_reset.
+A capture ends bad when the FIFO is empty at a pop edge (underflow), or when ``overflow_event``
+is high at any edge of the capture, before pop 0 as well. ``capture_busy`` then drops at once,
+``capture_bad`` is set and ``capture_done`` stays low (STATUS.capture_done, which shows any
+ended capture, reads 1), so no row pass can start. The FIFO holds ``overflow_event`` low from
+the command edge until the flush is done. The FIFO is normally full and dropping words while the
+unit is idle, and those drops reach the read side by the end of the flush. A drop after the flush
+point always costs the capture a word of its stream, so it must end the capture. A capture waits
+without limit for the first three words, so a missing observation stream leaves
+``capture_busy`` set until CONTROL.capture_reset.
 
 .. list-table:: Status outputs
    :header-rows: 1
@@ -86,7 +91,7 @@ words, so a missing observation stream leaves ``capture_busy`` set until CONTROL
      - good capture end
      - next ``capture_start`` edge, capture reset
    * - ``capture_bad``
-     - underflow or overflow at a pop
+     - underflow at a pop, or a drop after the flush
      - next ``capture_start`` edge, capture reset
    * - ``rows_busy``
      - ``rows_start`` accepted
@@ -98,19 +103,31 @@ several row passes.
 Observation FIFO and clk_obs phase
 ----------------------------------
 
-The FIFO holds eight 48-bit words in flops. Its 4-bit Gray pointers cross through two-flop
-``dpd_sync`` instances, so each side sees the other's pointer two to three of its own cycles
-late. To keep ``obs_in_valid`` off the 384 storage enables, the write side writes ``obs_in_data``
-into the free slot at its pointer on every cycle and moves the pointer only on a push. The read
+The FIFO holds eight 48-bit words in flops. The write pointer and the read side's count of pops
+cross as 4-bit Gray codes through two-flop ``dpd_sync`` instances, so each side sees the other's
+pointer two to three of its own cycles late. Both change by one step at a time, a flush
+included. To keep ``obs_in_valid`` off the 384 storage enables, the write side writes
+``obs_in_data`` into the free slot at its pointer on every cycle and moves the pointer only on a push. The read
 data comes from a one-hot select register to keep the pointer decode out of the path into the
 capture unit's rounding.
 
+A flush is a handshake. The read side toggles a request, and the write side takes its own
+pointer as the flush point, counts every word before it as read and toggles an answer one cycle
+later. The write side keeps the flush point in a register and from then on counts the read side's
+pops from it. The read side moves its address pointer to the flush point at the answer, so the
+jump itself never crosses. The flush point is read only at that event, two or more read cycles
+after it was loaded. Words offered before the flush point are dropped only while the FIFO is
+full, as at any other time, and the first word after it is the first word popped. Right after
+the move the synchronized write pointer can still lag the flush point by a word, which reads as
+empty.
+
 The write side sees the true occupancy plus the pops that have not yet crossed, and the read
 side sees it minus the pushes that have not crossed. With the first pop in the cycle that shows
-three words, the write side sees at most seven words and the read side at least two during a
-capture. We measured this in the unit bench over 24 clk_obs phases at 0, +-100 and +-1000 ppm.
-Popping one cycle later adds a word and makes the write side see a full FIFO at some phases,
-which marks good captures bad. The margin is therefore one word on each side.
+three words, the write side sees at most seven words and the read side at least three while the
+capture pops. The FIFO margin bench (``tests/unit/capture/fifo_margin_tb.sv``, run by
+``make r14-unit``) measures this over six captures at each of 12 clk_obs phases at 0, +-100 and
++-1000 ppm. Popping one cycle later adds a word and makes the write side see a full FIFO at some
+phases, which marks good captures bad (its bad run). The margin is therefore one word on the write side.
 
 The number of cycles from the flush to pop 0 depends on the phase of clk_obs against clk_div2,
 so the first stored observation sample moves by one between captures. The reference and the

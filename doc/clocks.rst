@@ -165,8 +165,9 @@ Single resets and the crossings
        real swap.
    * - obs_rst_n
      - FIFO write and read sides
-     - Both Gray pointers and the overflow toggle restart from zero while the read side is
-       held empty. A capture that is already popping then meets an empty FIFO and ends as bad. The core
+     - Both Gray counts, the overflow toggle and the flush handshake restart from zero while the
+       read side is held empty. A capture that is already popping then meets an empty FIFO and
+       ends as bad, and one that is still waiting for its flush answer starts filling. The core
        clocks and all other crossings are not affected.
    * - CONTROL.engine_reset
      - dpd_engine only
@@ -189,7 +190,8 @@ clk_root periods, because its value changes either on the shared edge (and is se
 clk_div4 edge) or two clk_root cycles before one. In the other direction, clk_div2 logic acts
 on clk_div4 handshake signals only at shared edges, so a pulse that lasts one clk_div4 cycle is
 counted once. No multicycle paths are needed. The observation crossings use ``dpd_sync``
-(two flops per bit, named sync_stage) for the Gray pointers and the overflow toggle.
+(two flops per bit, named sync_stage) for the Gray counts, the overflow toggle and the two
+flush toggles.
 
 Clock tree
 ----------

@@ -78,8 +78,9 @@ Observation input
 
 obs_in_data is accepted into an eight-word FIFO at each clk_obs edge with obs_in_valid = 1 while the FIFO is not full.
 A sample offered while the FIFO is full is dropped, and if that happens during a capture the capture ends as bad. The FIFO
-is flushed at each capture start, and obs_in may run freely between captures. The capture rounds each part to 16 bits as
-sat16((x + 128) >>> 8).
+is flushed at each capture start, and obs_in may run freely between captures. The flush discards every word that the FIFO
+took before its write side saw the capture start, a few clk_obs cycles after the capture_start edge, so a good capture
+holds consecutive words of the stream. The capture rounds each part to 16 bits as sat16((x + 128) >>> 8).
 
 AXI4-Lite slave
 ---------------
@@ -236,7 +237,11 @@ Resets and swap_done:
   restart and irq is masked from the fall of rst_n, so it is never seen.
 * CONTROL.engine_reset clears neither bit. A swap that was requested before it, by software or by a refill that ended,
   is completed by dpd_engine_port, which is outside the engine reset, and sets swap_done. A refill that the engine reset
-  cuts short requests no swap, so auto_swap then sets nothing, and the tables and bank do not change.
+  cuts short requests no swap, so auto_swap then sets nothing, and the tables and bank do not change. A refill is cut
+  short when the engine takes its reset at or before the clk_div4 edge that ends the refill. A refill that ends at an
+  earlier clk_div4 edge than the one at which the engine takes its reset has completed, even when CONTROL.engine_reset
+  is already set in the register block at that edge. It raises fit_done, requests its swap with auto_swap, and its coefficients are readable once the reset is
+  released.
 * A swap acknowledged at the clk_div2 edge where CONTROL.engine_reset is cleared, or at any edge while it is set, sets
   the bit as at any other edge. Under rst_n no swap can be acknowledged at the release of the clk_div2 reset, since
   swap_rst_n releases at the same clk_root edge and both swap toggles are 0: the first swap needs a request accepted

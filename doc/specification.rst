@@ -205,8 +205,9 @@ clk_div4 to clk_root   swap_request (toggle)                          one clk_ro
 clk_root to clk_div4   swap_ack (toggle)                              one clk_root period
 clk_div2 to clk_div4   rows, settings, host requests (toggle)         two clk_root periods, counted on shared edges
 clk_div4 to clk_div2   row ready, status, host acknowledge (toggle)   two clk_root periods, acted on at shared edges
-clk_obs to clk_div2    FIFO write pointer (Gray), overflow toggle     dpd_sync, bounded by set_max_delay 941 ps
-clk_div2 to clk_obs    FIFO read pointer (Gray)                       dpd_sync, bounded by set_max_delay 941 ps
+clk_obs to clk_div2    FIFO write pointer (Gray), overflow toggle,    dpd_sync, bounded by set_max_delay 941 ps;
+                       flush-done toggle, flush point                 the flush point is read only at flush done
+clk_div2 to clk_obs    FIFO pop count (Gray), flush request toggle    dpd_sync, bounded by set_max_delay 941 ps
 ====================== ============================================== ===============================================
 
 No multicycle path is planned, since the default relations of the generated clocks already give two clk_root periods
@@ -214,10 +215,13 @@ between clk_div2 and clk_div4. A "shared edge" is a clk_div2 edge that is also a
 recognizes it by ``div4_edge``, the counter bit phase[1] read from clk_root. A handshake between the two divided clocks
 counts a transfer only on shared edges. No transfer is then taken twice or lost.
 
-Between clk_obs and clk_div2 only Gray pointers and a toggle cross, each through two flops. Two flops tolerate a resolution
-time of at least a full clock cycle ("Synchronization approaches", section Synchronizers; "Lecture 13: Synchronization in
-Synchronous / Asynchronous Systems", section Recommended Synchronizer Design). The bound of one clk_root period on the
-pointer bits keeps their spread well inside one cycle of the receiving clock, and a pointer cannot be seen between two values.
+Between clk_obs and clk_div2 two Gray counts and three toggles cross, each through two flops, and each count changes by
+exactly one step at an edge, a flush included. Two flops tolerate a resolution time of at least a full clock cycle
+("Synchronization approaches", section Synchronizers; "Lecture 13: Synchronization in Synchronous / Asynchronous Systems",
+section Recommended Synchronizer Design). The bound of one clk_root period on the pointer bits keeps their spread well
+inside one cycle of the receiving clock, and a pointer cannot be seen between two values. The flush point is a 4-bit word
+that the write side loads one clk_obs cycle before it toggles flush done and holds until the next flush. The read side
+takes it only at the flush-done event, so it is stable for at least two clk_div2 cycles when it is read.
 
 Resets
 ------
@@ -264,6 +268,9 @@ Crossing              obs_rst_n alone                           CONTROL.engine_r
 FIFO pointers         both sides cleared; read side empty       no effect                                    no effect; FIFO keeps filling and may
                       until both releases have passed                                                        overflow, which counts only in a capture
 FIFO overflow toggle  both copies cleared, no event raised      no effect                                    ignored
+FIFO flush handshake  both sides cleared; a flush requested     no effect                                    a flush in progress completes; the next
+                      during the release is answered once the                                                capture's flush waits for it
+                      write side is out of reset
 Reference sample      no effect                                 no effect                                    ignored by the capture unit
 Rows                  a running capture underflows and ends     row_ready stays low, the pending row waits   row_valid drops; the engine took the row
                       bad, so no rows follow                    whole; the row in flight is discarded        whole on an earlier edge or not at all
