@@ -126,7 +126,7 @@ side sees it minus the pushes that have not crossed. With the first pop in the c
 three words, the write side sees at most seven words and the read side at least three while the
 capture pops. The FIFO margin bench (``tests/unit/capture/fifo_margin_tb.sv``, run by
 ``make r14-unit``) measures this over six captures at each of 12 clk_obs phases at 0, +-100 and
-+-1000 ppm. Popping one cycle later adds a word and makes the write side see a full FIFO at some
++-1000 ppm, together with the edge that moves the read pointer in the capture timing table. Popping one cycle later adds a word and makes the write side see a full FIFO at some
 phases, which marks good captures bad (its bad run). The margin is therefore one word on the write side.
 
 The number of cycles from the flush to pop 0 depends on the phase of clk_obs against clk_div2,

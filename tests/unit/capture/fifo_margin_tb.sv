@@ -22,6 +22,9 @@ module fifo_margin_tb;
   int          read_min = 99;
   int          events = 0;
   int          drops = 0;
+  int          flush_min = 99;
+  int          flush_max = 0;
+  int          flush_edges;
   bit          filling = 1'b0;
   bit          popping = 1'b0;
   logic [3:0]  write_occupancy;
@@ -87,6 +90,15 @@ module fifo_margin_tb;
       @(posedge rd_clk);
       #1 flush = 1'b0;
       filling = 1'b1;
+
+      // Edges from the flush edge to the one that moves the read pointer
+      flush_edges = 0;
+      while (dut.flushing) begin
+        @(posedge rd_clk);
+        #1 flush_edges++;
+      end
+      flush_min = (flush_edges < flush_min) ? flush_edges : flush_min;
+      flush_max = (flush_edges > flush_max) ? flush_edges : flush_max;
       while (count < 4'(start_count))
         @(posedge rd_clk);
       @(posedge rd_clk);
@@ -96,8 +108,8 @@ module fifo_margin_tb;
       #1 popping = 1'b0;
     end
 
-    $display("phase %0d ps, %0d ppm: write side at most %0d words, read side at least %0d, %0d overflow events, %0d drops",
-             phase_ps, ppm, write_max, read_min, events, drops);
+    $display("phase %0d ps, %0d ppm: write side at most %0d words, read side at least %0d, %0d overflow events, %0d drops, pointer moved %0d to %0d edges after the flush edge",
+             phase_ps, ppm, write_max, read_min, events, drops, flush_min, flush_max);
     if (write_max <= 7 && read_min >= 2 && events == 0 && drops == 0)
       $display("FIFO MARGIN PASS");
     else
