@@ -118,8 +118,9 @@ through the reset sees its ready outputs rise at the 9th axi_aclk rising edge af
 is accepted at the 10th. The edge-by-edge sequence is in "Clocks and resets", section Reset sequencing.
 
 clk_obs comes from the observation receiver and is asynchronous to clk_root and axi_aclk. Inside the block only Gray
-pointers and a toggle cross between clk_obs and clk_div2, each through two flops, so SoC timing should treat clk_obs as
-unrelated to the other clocks. clk_obs is timed at its nominal rate and must not run faster. clk_scan is used only in
+pointers and toggles cross between clk_obs and clk_div2, each through two flops, together with the FIFO words and
+release 1.4's flush point, which are read only after a synchronized pointer or toggle has announced them. SoC timing
+should therefore treat clk_obs as unrelated to the other clocks. clk_obs is timed at its nominal rate and must not run faster. clk_scan is used only in
 mode ``shift``, and in mode ``func`` the clock multiplexers ignore it.
 
 Resets
@@ -187,7 +188,7 @@ Scan
 The block has eight scan chains, and chain k runs from scan_in[k] to scan_out[k]. With scan_mode = 1 both clock
 multiplexers select clk_scan, the test enable of every clock gate opens it, and every scan register shifts on clk_scan.
 The chains are stitched by placement within one clock domain each, so no chain needs a lockup latch. The reset
-synchronizers and the synchronizers of the observation FIFO's pointers and overflow toggle stay plain flops off the
+synchronizers and the synchronizers of the observation FIFO's pointers and toggles stay plain flops off the
 chains. In scan mode the reset synchronizers pass their inputs straight through.
 
 ===== ========== =============== ========================

@@ -66,7 +66,7 @@ def read_session(path, mode, corner):
     if not path.is_file():
         raise StudyError(f"{path}: missing session {mode} {corner}")
     session = {"mode": mode, "corner": corner, "clocks": {}, "classes": {}, "paths": {}, "modes": {},
-               "worst": {}, "endpoints": {}}
+               "worst": {}, "endpoints": {}, "macros": {}}
     ended = False
     for number_of_line, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{number_of_line}"
@@ -103,6 +103,8 @@ def read_session(path, mode, corner):
             session["paths"].setdefault((fields[1], fields[2]), []).append(entry)
         elif kind == "unclassified":
             raise StudyError(f"{where}: unclassified {fields[1]} endpoint {' '.join(fields[2:])}")
+        elif kind == "macro" and len(fields) == 6 and fields[1] in CHECKS and fields[2] in ("from", "to"):
+            session["macros"][(fields[1], fields[2])] = (number(fields[3], where), fields[4], fields[5])
         elif kind == "runtime" and len(fields) == 2:
             session["runtime"] = number(fields[1], where)
         elif kind == "end" and len(fields) == 1:
@@ -114,6 +116,10 @@ def read_session(path, mode, corner):
     for key in ("grade", "runtime"):
         if key not in session:
             raise StudyError(f"{path}: no {key} line")
+    missing = [f"{check} {direction}" for check in CHECKS for direction in ("from", "to")
+               if (check, direction) not in session["macros"]]
+    if missing:
+        raise StudyError(f"{path}: no macro path figure for {', '.join(missing)}")
     if mode == "func":
         for check in CHECKS:
             if check not in session["worst"] or check not in session["endpoints"]:
@@ -260,6 +266,20 @@ def summary(arguments):
             rows.append(row)
         text += [table(["Mode", "Corner", "Setup WNS", "Setup TNS", "Setup failing", "Hold WNS", "Hold TNS",
                         "Hold failing"], rows), ""]
+
+    title = "Paths through the macros (estimates, typical macro views)"
+    text += [title, "~" * len(title), ""]
+    rows = []
+    for (mode, corner), session in sessions.items():
+        rows.append([mode, corner, *[ps(session["macros"][(check, direction)][0])
+                                     for check in CHECKS for direction in ("from", "to")]])
+        for check in CHECKS:
+            for direction in ("from", "to"):
+                slack, start, end = session["macros"][(check, direction)]
+                tsv.append("\t".join(str(item) for item in [
+                    mode, corner, check, f"macro_{direction}", "", slack, "", "", *["" for _ in THRESHOLDS], ""]))
+    text += [table(["Mode", "Corner", "Setup from a macro", "Setup to a macro", "Hold from a macro",
+                    "Hold to a macro"], rows), ""]
 
     if func:
         title = "Worst paths of the failing classes"

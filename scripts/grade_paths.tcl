@@ -576,6 +576,31 @@ if {$mode ne "func"} {
   }
 }
 
+# Paths through the macros: the worst path launched at a macro and the worst ending at one. The
+# macros have a typical Liberty view only, so these slacks are estimates.
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+if {[llength $macro_cells] != 6} {
+  close_and_stop macros "found [llength $macro_cells] macro instances, want 6"
+}
+foreach side {max min} {
+  set check [expr {$side eq "min" ? "hold" : "setup"}]
+  foreach direction {from to} {
+    if {[catch {
+      set ends [find_timing_paths -path_delay $side -$direction $macro_cells -group_path_count 1 -sort_by_slack]
+    } message]} {
+      close_and_stop macros $message
+    }
+    if {![llength $ends]} {
+      close_and_stop macros "no $check path $direction a macro"
+    }
+    set end [lindex $ends 0]
+    set slack [ps [$end slack]]
+    puts $handle [join [list macro $check $direction $slack [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]] "\t"]
+    puts "INFO $session $check $direction the macros: worst $slack ps"
+  }
+}
+
 set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
 puts $handle [join [list runtime $seconds] "\t"]
 if {!$failures} {

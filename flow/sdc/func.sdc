@@ -120,13 +120,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n obs_
 set_false_path -hold -from [get_ports {rst_n obs_rst_n}]
 
 # Observation FIFO crossings
-# clk_obs is asynchronous to clk_div2. The FIFO pointers and the overflow toggle pass dpd_sync
-# and a word is read only after its write pointer has arrived, so every path between the two
-# clocks is bounded to one clk_root period.
+# clk_obs is asynchronous to clk_div2. The FIFO's Gray pointers and toggles pass dpd_sync, a word
+# is read only after its write pointer has arrived, and release 1.4's flush point only at its
+# flush-done toggle, so every path between the two clocks is bounded to one clk_root period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_div2]
-# The read pointer returns to clk_obs through dpd_sync under the same bound.
+# The read side's pointer (in release 1.4 its count of pops) and release 1.4's flush request
+# return to clk_obs through dpd_sync under the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_div2] -to [get_clocks clk_obs]
 # Hold between unrelated edges has no meaning at the synchronizers and the FIFO words.
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_div2]
-# Likewise for the read pointer into clk_obs.
+# Likewise for the paths into clk_obs.
 set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk_obs]
