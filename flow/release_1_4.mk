@@ -83,3 +83,31 @@ release-1-4:
 	  status=`cat $$step.status 2>/dev/null || echo none`; echo "$$step exit $$status"; \
 	  test "$$status" = 0 || failed=$$((failed + 1)); done; \
 	test $$failed -eq 0
+
+# The FIFO's Gray pointer check on its failing input: the bad copy moves the read side's Gray count
+# to the flush point in one edge, as the single-edge flush of release 1.1 moved its read pointer.
+# The capture run must stop on the check, with the status of Verilator's $stop, and not on a crash
+# or time-out.
+R14_ASSERT_WORK = $(BUILD)/release_1_4/assert
+R14_ASSERT_PATCH = $(FLOW_ROOT)/tests/cases/fifo_gray_bad.patch
+R14_ASSERT_MESSAGE = rd_gray moved from
+R14_ASSERT_TESTS = capture
+
+.PHONY: r14-assert-bad
+r14-assert-bad: GRADE_ASSERT_PERIOD_NS = 0.941176
+r14-assert-bad: r14-src
+	rm -rf $(R14_ASSERT_WORK)/bad
+	mkdir -p $(R14_ASSERT_WORK)/bad
+	cp -r $(R14_SRC) $(R14_ASSERT_WORK)/bad/src
+	cd $(R14_ASSERT_WORK)/bad/src && patch -p1 --no-backup-if-mismatch --quiet < $(R14_ASSERT_PATCH)
+	grep -q 'assert ($$countones(rd_gray ^ rd_gray_before) <= 1)' $(R14_ASSERT_WORK)/bad/src/rtl/dpd_obs_fifo.sv
+	$(call grade_assert_build,$(R14_ASSERT_WORK)/bad)
+
+	for test in $(R14_ASSERT_TESTS); do \
+	  status=0; $(call grade_assert_run,$(R14_ASSERT_WORK)/bad,$$test) || status=$$?; \
+	  echo "$$test: exit status $$status"; \
+	  grep -m 1 '$(R14_ASSERT_MESSAGE)' $(R14_ASSERT_WORK)/bad/$$test.log || \
+	    { echo "r14-assert-bad: $$test ran without the check's message"; exit 1; }; \
+	  case $$status in 0|1) ;; *) echo "r14-assert-bad: $$test ended with status $$status"; exit 1 ;; esac; \
+	done
+	@echo "r14-assert-bad: the Gray pointer check failed on the bad copy"

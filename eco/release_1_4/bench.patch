@@ -1,11 +1,9 @@
 diff -ruN a/tests/tb/bench_release_1_4.svh b/tests/tb/bench_release_1_4.svh
---- a/tests/tb/bench_release_1_4.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/tb/bench_release_1_4.svh	2026-12-25 13:52:32.785051674 +0000
-@@ -0,0 +1,520 @@
+--- a/tests/tb/bench_release_1_4.svh
++++ b/tests/tb/bench_release_1_4.svh
+@@ -0,0 +1,471 @@
 +// Release 1.4 tests of the FIFO flush and of the engine reset at a refill end, included inside sardoal_dpd_tb
 +
-+localparam int GRAY_REPORTS = 10;
-+localparam int POINTER_RESET_CYCLES = 64;
 +localparam int FILL_DELAYS = 17;
 +localparam int FILL_SAMPLES [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 64, 255, 256, 257, 510, 511};
 +localparam int FILL_FIRST_LATE = 8;
@@ -16,51 +14,6 @@ diff -ruN a/tests/tb/bench_release_1_4.svh b/tests/tb/bench_release_1_4.svh
 +localparam int CUT_SWAP_IRQ = 8;
 +localparam int FIT_DONE = 2;
 +localparam int CUT_SETTLE = 400;
-+
-+// FIFO pointer crossing ----------------------------------------------------------------------------------------------
-+
-+int gray_violations;
-+bit pointer_resets_low;
-+real pointer_release_time;
-+logic [3:0] write_gray_last;
-+logic [3:0] read_gray_last;
-+
-+initial begin
-+  gray_violations = 0;
-+  pointer_resets_low = 1'b0;
-+  pointer_release_time = 0.0;
-+  write_gray_last = dut.u_obs_fifo.wr_gray;
-+  read_gray_last = dut.u_obs_fifo.rd_gray;
-+end
-+
-+always @(posedge rst_n or negedge rst_n or posedge obs_rst_n or negedge obs_rst_n) begin
-+  pointer_resets_low = !rst_n || !obs_rst_n;
-+  if (!pointer_resets_low)
-+    pointer_release_time = $realtime;
-+end
-+
-+// A reset may return a pointer to 0 in one step. The clk_div2 side takes rst_n on its first edges after the restart,
-+// so that step can follow the release of the port by up to about 20 clk_root cycles.
-+function automatic void check_gray_step(input string name, input logic [3:0] previous, input logic [3:0] value);
-+  if ($countones(previous ^ value) <= 1)
-+    return;
-+  if (value == 4'h0 && (pointer_resets_low || $realtime - pointer_release_time <= POINTER_RESET_CYCLES * period_ns))
-+    return;
-+  gray_violations++;
-+  if (gray_violations <= GRAY_REPORTS)
-+    fail($sformatf("%s changed from %04b to %04b, %0d bits in one step", name, previous, value,
-+                   $countones(previous ^ value)));
-+endfunction
-+
-+always @(dut.u_obs_fifo.wr_gray) begin
-+  check_gray_step("FIFO write pointer wr_gray", write_gray_last, dut.u_obs_fifo.wr_gray);
-+  write_gray_last = dut.u_obs_fifo.wr_gray;
-+end
-+
-+always @(dut.u_obs_fifo.rd_gray) begin
-+  check_gray_step("FIFO read pointer rd_gray", read_gray_last, dut.u_obs_fifo.rd_gray);
-+  read_gray_last = dut.u_obs_fifo.rd_gray;
-+end
 +
 +// Timed accesses -----------------------------------------------------------------------------------------------------
 +
@@ -360,8 +313,6 @@ diff -ruN a/tests/tb/bench_release_1_4.svh b/tests/tb/bench_release_1_4.svh
 +  end
 +  write_register(IRQ_ENABLE, 32'h0);
 +  obs_count_on = 1'b0;
-+  if (gray_violations > 0)
-+    note($sformatf("%0d FIFO pointer steps of more than one bit so far", gray_violations));
 +endtask
 +
 +// Engine reset at the end of a refill ---------------------------------------------------------------------------------
@@ -523,8 +474,8 @@ diff -ruN a/tests/tb/bench_release_1_4.svh b/tests/tb/bench_release_1_4.svh
 +  write_register(ALIGN_OFFSET, offset);
 +endtask
 diff -ruN a/tests/tb/sardoal_dpd_tb.sv b/tests/tb/sardoal_dpd_tb.sv
---- a/tests/tb/sardoal_dpd_tb.sv	2026-12-25 11:56:26.386076660 +0000
-+++ b/tests/tb/sardoal_dpd_tb.sv	2026-12-25 14:14:31.323424654 +0000
+--- a/tests/tb/sardoal_dpd_tb.sv
++++ b/tests/tb/sardoal_dpd_tb.sv
 @@ -314,6 +314,7 @@
    longint push_source [PUSH_SIZE];
    real push_time [PUSH_SIZE];
@@ -574,16 +525,7 @@ diff -ruN a/tests/tb/sardoal_dpd_tb.sv b/tests/tb/sardoal_dpd_tb.sv
        "reset_capture": test_reset_capture();
        "reset_all": begin
          test_reset_all();
-@@ -916,6 +928,8 @@
-                    checked_exact, checked_approx, APPROX_TOLERANCE, unchecked, vector_checked, pt_checked));
-     if (dac_mismatches > 10)
-       note($sformatf("%0d dac_out mismatches in all", dac_mismatches));
-+    if (gray_violations > GRAY_REPORTS)
-+      note($sformatf("%0d FIFO pointer steps of more than one bit in all", gray_violations));
-     if (errors == 0)
-       $display("BENCH PASS");
-     else begin
-@@ -929,7 +943,7 @@
+@@ -929,7 +941,7 @@
      real limit_ns;
      case (test_name)
        "workload": limit_ns = 900000.0;
@@ -592,7 +534,7 @@ diff -ruN a/tests/tb/sardoal_dpd_tb.sv b/tests/tb/sardoal_dpd_tb.sv
        "rows": limit_ns = 900000.0;
        "regs": limit_ns = 900000.0;
        "reset_all": limit_ns = 900000.0;
-@@ -998,6 +1012,7 @@
+@@ -998,6 +1010,7 @@
      last_response_cycle = 0;
      pushes = 0;
      obs_stream_on = 1'b1;

@@ -220,7 +220,7 @@ diff -ruN a/rtl/dpd_obs_fifo.sv b/rtl/dpd_obs_fifo.sv
  
    always_ff @(posedge rd_clk) begin
      if (!rd_rst_n) begin
-@@ -116,15 +179,26 @@
+@@ -116,18 +179,54 @@
        rd_gray <= '0;
        rd_select <= 8'd1;
        overflow_seen <= 1'b0;
@@ -253,6 +253,34 @@ diff -ruN a/rtl/dpd_obs_fifo.sv b/rtl/dpd_obs_fifo.sv
          rd_select <= {rd_select[6:0], rd_select[7]};
        end
      end
+   end
+ 
++`ifndef SYNTHESIS
++  // Simulation check: each Gray pointer that crosses moves by one bit at most at an edge outside
++  // reset
++  logic [3:0] wr_gray_before;
++  logic [3:0] rd_gray_before;
++  logic       wr_running_before;
++  logic       rd_running_before;
++
++  always_ff @(posedge wr_clk) begin
++    wr_gray_before <= wr_gray;
++    wr_running_before <= wr_rst_n;
++    if (wr_rst_n && wr_running_before)
++      assert ($countones(wr_gray ^ wr_gray_before) <= 1)
++        else $error("wr_gray moved from %b to %b", wr_gray_before, wr_gray);
++  end
++
++  always_ff @(posedge rd_clk) begin
++    rd_gray_before <= rd_gray;
++    rd_running_before <= rd_rst_n;
++    if (rd_rst_n && rd_running_before)
++      assert ($countones(rd_gray ^ rd_gray_before) <= 1)
++        else $error("rd_gray moved from %b to %b", rd_gray_before, rd_gray);
++  end
++`endif
++
+ endmodule
 diff -ruN a/rtl/dpd_regs.sv b/rtl/dpd_regs.sv
 --- a/rtl/dpd_regs.sv
 +++ b/rtl/dpd_regs.sv
