@@ -76,9 +76,9 @@ reason = "the read side's Gray count of pops into clk_obs through dpd_sync; it m
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_obs_fifo.wr_gray", "u_obs_fifo.wr_binary[3]"]
+from = ["u_obs_fifo.wr_gray"]
 gated_by = ["u_clocks.div2_rst_n", "u_clocks.u_fifo_reset_sync.u_sync_stage2"]
-reason = "Gray write pointer into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer); its top bit equals the binary pointer's, so synthesis keeps one register for both, named wr_binary[3]"
+reason = "Gray write pointer into the read side through dpd_sync, cleared by the read side's reset (the clk_div2 reset and the FIFO reset synchronizer); one step at a push, and the write side's binary pointer, which also feeds its full test, is a register of its own"
 
 [[crossing]]
 scheme = "synchroniser"
