@@ -181,6 +181,47 @@ proc mode_net_repeater {} {
     [llength $loads] $buffer $x $y [mode_net_worst_slew $north] [mode_net_worst_slew $net]]
 }
 
+# The scan enable nets are held by case analysis too, and repair_design leaves them alone. Sign-off
+# read 320.7 ps at SS against 320 on five SE pins of the pass-through's west register (release
+# 1.4's first layout). After repair_design, every buffer or inverter that drives SE pins and still
+# has a load slower than the repair target gets the strongest cell of its kind and VT.
+proc enable_net_upsize {target} {
+  set block [ord::get_db_block]
+  set strongest {BUF BUFx12f INV INVx8}
+  sta::find_delays
+  foreach net [$block getNets] {
+    set driver ""
+    set enables 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enables
+      }
+    }
+    if {$driver eq "" || $enables == 0} {
+      continue
+    }
+    set before [mode_net_worst_slew $net]
+    if {$before <= $target} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+      puts [format "ECO enable net: %s from %s (%s), worst slew %.1f ps, not a buffer or inverter" \
+        [$net getName] [$driver getName] $master $before]
+      continue
+    }
+    set stronger "[dict get $strongest $kind]_ASAP7_75t_$vt"
+    if {$stronger ne $master} {
+      replace_cell [get_cells [$driver getName]] $stronger
+      sta::find_delays
+    }
+    puts [format "ECO enable net: %s, %d SE pins, %s to %s, worst slew %.1f ps before and %.1f ps after" \
+      [$net getName] $enables $master $stronger $before [mode_net_worst_slew $net]]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 if {$kind eq "setup"} {
@@ -188,6 +229,7 @@ if {$kind eq "setup"} {
   # Slew first: sign-off's limit is the library's 320 ps, which the flow's estimates met and the
   # extraction does not on a few long nets (scan_mode to the gates' SE pins).
   repair_design -slew_margin [setting ECO_SLEW_MARGIN] -verbose
+  enable_net_upsize [expr {320.0 * (100 - [setting ECO_SLEW_MARGIN]) / 100}]
   repair_timing -setup -setup_margin [setting ECO_MARGIN] -verbose
 } else {
   repair_timing -hold -hold_margin [setting ECO_MARGIN] -verbose
