@@ -230,7 +230,10 @@ GRADE_ECO_REPORTS = $(GRADE_WORK)/reports/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_ECO_LOGS = $(GRADE_WORK)/logs/asap7/sardoal_dpd/$(GRADE_ECO_VARIANT)
 GRADE_FLOW_SIGNOFF = $(BUILD)/signoff/$(GRADE_LEVEL)_flow
 GRADE_ECO_SETUP_MARGIN ?= 0
-GRADE_ECO_SLEW_MARGIN ?= 10
+# The last session routes every net again, so a net's slew at sign-off can lie well above the
+# extraction that the setup session repairs on: release 1.4's first ECOs met 288 ps there and read
+# 334.1 ps (win_req in the grade) and 320.7 ps (scan enable pins at 1.0625 GHz) at sign-off.
+GRADE_ECO_SLEW_MARGIN ?= 25
 GRADE_ECO_FUNC_HOLD_MARGIN ?= 5
 GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
