@@ -68,6 +68,9 @@ Open, each listed in `signoff/pending` or in `runs/`:
   models correct both
 - the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
   1.3; what stays open about it is in the section 1.2 GHz grade below
+- release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end at both levels: the
+  1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run release14_1), and the grade's `--release` run
+  on release 1.4 had not finished; see section Release 1.4
 
 ## Hand-off
 
@@ -205,6 +208,9 @@ Open:
 
 ## 1.2 GHz grade: signed off (release 1.3)
 
+Since release 1.4 the grade is built from release 1.4's sources, and its current figures are in section Release 1.4.
+This section describes release 1.3, the grade of release 1.1's function, and its figures are run grade2's.
+
 The SoC family also needs the block for radios that sample at 1.2 GS/s. The grade `sardoal_dpd_1200` is release 1.1's
 function implemented again for clk_root at 833.333 ps, as a drop-in with the same outline, pins, macros and scan
 ports (doc/specification.rst, section Speed grade 1.2 GHz; plan and as-built notes in doc/grade_1200.rst). Its limits
@@ -290,6 +296,74 @@ Open:
   it can't see a fault in the new register, since the engine stays idle there; the assertion bench covers it.
 - pt_in misses the 1.0625 GHz grade's budget at SS (it meets the grade's own); the integration notes tell the SoC to
   give pt_in the grade's budget.
+
+## Release 1.4: observation flush and refill end
+
+Release 1.4 corrects two faults of release 1.1's function, at both levels. A capture's flush of the observation FIFO is
+now a handshake: the write side takes its own pointer as the flush point and counts the read side's pops from it, so
+both Gray pointers that cross change by one step at a time, no word after the flush point is dropped unless the FIFO
+is full, and any drop after the flush ends the capture bad (doc/capture.rst, section Observation FIFO and clk_obs
+phase). A refill that ends at the engine's clk_div4 edge before the one at which it takes CONTROL.engine_reset has
+completed: it raises fit_done with its swap, and its coefficients are readable (doc/interface.rst, section IRQ_STATUS
+and IRQ_ENABLE). The change is eco/release_1_4/rtl.patch on release 1.1's patched sources, with a bench patch that adds
+captures started while the FIFO fills (in the `capture` run) and CONTROL.engine_reset around a refill end (in
+`reset_engine`), both failing on release 1.1's RTL, and a check inside dpd_obs_fifo that each crossing Gray pointer
+moves by one bit at most (`make r14-assert-bad` sees it stop a copy whose flush jumps the pointer).
+
+Both levels were laid out again from RTL with the grade's flow and ECO (`make r14-gds r14-flow-timing r14-eco` at
+1.0625 GHz, the grade's targets at 1.2 GHz), as drop-ins for release 1.1: `[frozen]` holds ports, pins, pin order and
+outline to release 1.1's final database. `make release-1-4` is the chain that rebuilds both from one commit. The
+1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked limits of release 1.0; the
+grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO of release 1.1 stay in
+the chain, since they build the `[frozen]` start; no earlier script is left unused.
+
+![Routed release 1.4 at 1.0625 GHz, run release14_1](runs/release14_layout.png)
+
+The figures come from the run release14_1 (runs/release14_1.rst): the full sign-off runs with `--record` of both
+levels, on the databases of the second ECO. The 1.0625 GHz level's `--release` run on the same database compared them
+within 2% (`record`, 19 of 19).
+
+| Target (specification) | Limit | 1.0625 GHz | 1.2 GHz grade |
+|---|---|---|---|
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +57.6, +178.0, +244.1 ps | +34.7, +149.2, +211.2 ps |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +21.4, +15.0, +8.6 ps | +25.9, +20.8, +11.6 ps |
+| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,151.5 ps or more; hold +14.9, +19.6, +11.8 ps | setup +5,170.3 ps or more; hold +25.9, +20.8, +12.5 ps |
+| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`); pin table written again from the rebuilt release 1.1 database equals the committed one | equal (sign-off `frozen`) |
+| Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | 13, 2, 1.0, 224 |
+| Skew within each domain (own `clock-check`) | at most 80 ps | SS 25.4 / 50.8 / 55.3 / 11.9 ps; FF at most 47.9 | SS 15.9 / 31.8 / 46.7 / 13.8 ps; FF at most 37.0 |
+| Skew at crossing registers | at most 80 ps | SS 57.8 (clk_div2), 51.2 (clk_div4); FF 54.2, 40.8 | SS 28.4 (clk_div2), 48.7 (clk_div4); FF 31.5, 41.8 |
+| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 288.6 / 329.3 / 324.1 ps | 296.8 / 316.5 / 338.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 33.9 ps | 37.4 ps |
+| Slew, capacitance | at most 320 ps, Liberty's | 257.9 ps at FF, 254.3 ps at SS (scan enable pins); 20.8 of 23.04 fF | 257.0 ps at SS; 21.4 of 23.04 fF |
+| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.75%, 3.61% | 2.73%, 12.40% |
+| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.24%; 49.6 mW at TT | 2.53%; 56.5 mW at TT |
+| Routing, DRC, LVS | M2 to M7, no overflow, clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
+| Placed cells, cell area | size check | 108,470; 13,625.0 um2 | 109,139; 13,608.4 um2 |
+
+Sign-off, in run release14_1:
+- 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --release` ends
+  `SIGNOFF PASS sardoal_dpd_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with `record`
+  compared against the rows that the run before wrote. That run (`--record`, configuration before `9415ce1`) passed 28
+  checks and failed `rtl` alone, through registers that synthesis merges or drops. In the passing run, 1,407 of 25,992
+  of the rtl check's compare points rest on random cycles, and 1,228 points behind the `[[retimed]]` registers never
+  changed in those cycles, so the rtl check does not judge them (the scheduler state of the engine among them).
+- 1.2 GHz grade: the full run with `--record` passed 28 checks and failed `rtl` alone, for the same reason, before the
+  `[[retimed]]` entries. Its `--release` run with them had not finished when this commit was made, so the grade of
+  release 1.4 is not signed off yet; release 1.3 (section 1.2 GHz grade) remains the signed-off grade.
+- Own checks 10 of 10 at each level, crossing tables 2 of 2 and 3 of 3, capture analyses 4 of 4 each, and release
+  1.4's hand-off 8 of 8 (doc/release_1_4/, views-check 0.000 ps in every mode and corner). The grade's
+  hand-off failed views-check and views-doc at first, because it ran before its sign-off had written its report, and
+  was started again; it had not finished at this commit.
+
+Open:
+- The grade's `--release` run and its hand-off (views-check had no sign-off report when it first ran).
+- The integration notes' figures (`make grade-figures`) and the class timing with the macro paths' slack (`make
+  r14-paths`, `make grade-paths`) were not run on release 1.4's databases; the integration notes still give release
+  1.1's and grade2's figures.
+- `make release-1-4` was not run as one chain: this run started its parts by hand, in the order the chain has.
+- Local CI was not run at this commit; the steps it adds (`r14-bench`, `r14-unit`, `r14-assert-bad`, and
+  `grade-bench` on release 1.4's sources) each ran alone and passed.
+
 
 ## Build
 
