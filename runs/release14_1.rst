@@ -135,7 +135,9 @@ Checks not run or left open
 
 * The grade's ``--release`` run, and its hand-off: the first hand-off ran before the grade's sign-off had written its
   report, so views-check, its bad input and views-doc failed (5 of 8); it was started again.
-* ``make grade-figures``, ``make r14-paths`` and ``make grade-paths`` were not run on these databases.
+* ``make grade-figures`` was not run on these databases. ``make r14-paths`` and ``make grade-paths`` ran on the
+  sign-off exports at the end: worst paths through the macros in func, setup +167.3 / +455.4 ps and hold +90.9 / +15.2
+  ps (1.0625 GHz, SS / FF), setup +171.8 / +403.3 ps and hold +91.2 / +15.2 ps (grade); estimates, typical macro views.
 * ``make release-1-4`` was not run as one chain; its parts were started by hand in the chain's order, three flow lanes
   at once at first, which is what ran out of memory.
 * Local CI was not run at the commit of this record.

@@ -328,6 +328,7 @@ within 2% (`record`, 19 of 19).
 | Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +57.6, +178.0, +244.1 ps | +34.7, +149.2, +211.2 ps |
 | Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +21.4, +15.0, +8.6 ps | +25.9, +20.8, +11.6 ps |
 | Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,151.5 ps or more; hold +14.9, +19.6, +11.8 ps | setup +5,170.3 ps or more; hold +25.9, +20.8, +12.5 ps |
+| Worst slack of the paths through the macros, func (estimate, typical macro views; `make r14-paths`, `make grade-paths`) | at least 0 at SS and FF | setup +167.3 ps at SS, +455.4 ps at FF; hold +90.9 ps at SS, +15.2 ps at FF | setup +171.8 ps at SS, +403.3 ps at FF; hold +91.2 ps at SS, +15.2 ps at FF |
 | Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`); pin table written again from the rebuilt release 1.1 database equals the committed one | equal (sign-off `frozen`) |
 | Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | 13, 2, 1.0, 224 |
 | Skew within each domain (own `clock-check`) | at most 80 ps | SS 25.4 / 50.8 / 55.3 / 11.9 ps; FF at most 47.9 | SS 15.9 / 31.8 / 46.7 / 13.8 ps; FF at most 37.0 |
@@ -357,9 +358,8 @@ Sign-off, in run release14_1:
 
 Open:
 - The grade's `--release` run and its hand-off (views-check had no sign-off report when it first ran).
-- The integration notes' figures (`make grade-figures`) and the class timing with the macro paths' slack (`make
-  r14-paths`, `make grade-paths`) were not run on release 1.4's databases; the integration notes still give release
-  1.1's and grade2's figures.
+- The integration notes' figures (`make grade-figures`) were not run on release 1.4's databases; the integration notes
+  still give release 1.1's and grade2's figures.
 - `make release-1-4` was not run as one chain: this run started its parts by hand, in the order the chain has.
 - Local CI was not run at this commit; the steps it adds (`r14-bench`, `r14-unit`, `r14-assert-bad`, and
   `grade-bench` on release 1.4's sources) each ran alone and passed.
