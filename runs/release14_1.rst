@@ -127,14 +127,16 @@ compared (19 of 19). Its rtl check:
          note: not a full proof: 1407 of 25992 compare points rest on 20000 random cycles
 
 So the 1,228 points behind the listed registers are not judged by the rtl check. The grade's ``--release`` run with
-the same entries started at 18:14 (a first start was killed for memory) and had not finished when the run was
-recorded.
+the same entries (18:14 to 19:12; a first start was killed for memory) ended ``SIGNOFF FAIL sardoal_dpd_1200: 29
+passed; failed: rtl``, with 13 unpaired registers of the RTL (u_engine.in_flight, u_engine.u_queue.read_pointer and 8
+more) and 135 next states differing through them. The grade's hand-off, run again after its sign-off report existed,
+passed 8 of 8.
 
 Checks not run or left open
 ---------------------------
 
-* The grade's ``--release`` run, and its hand-off: the first hand-off ran before the grade's sign-off had written its
-  report, so views-check, its bad input and views-doc failed (5 of 8); it was started again.
+* The grade's rtl check fails, on registers that differ from one full run to the next. The grade of release 1.4 is
+  not signed off.
 * ``make grade-figures`` was not run on these databases. ``make r14-paths`` and ``make grade-paths`` ran on the
   sign-off exports at the end: worst paths through the macros in func, setup +167.3 / +455.4 ps and hold +90.9 / +15.2
   ps (1.0625 GHz, SS / FF), setup +171.8 / +403.3 ps and hold +91.2 / +15.2 ps (grade); estimates, typical macro views.

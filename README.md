@@ -69,8 +69,8 @@ Open, each listed in `signoff/pending` or in `runs/`:
 - the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
   1.3; what stays open about it is in the section 1.2 GHz grade below
 - release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end at both levels: the
-  1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run release14_1), and the grade's `--release` run
-  on release 1.4 had not finished; see section Release 1.4
+  1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run release14_1), and the grade fails sign-off's
+  rtl check alone (29 passed); see section Release 1.4
 
 ## Hand-off
 
@@ -349,15 +349,19 @@ Sign-off, in run release14_1:
   of the rtl check's compare points rest on random cycles, and 1,228 points behind the `[[retimed]]` registers never
   changed in those cycles, so the rtl check does not judge them (the scheduler state of the engine among them).
 - 1.2 GHz grade: the full run with `--record` passed 28 checks and failed `rtl` alone, for the same reason, before the
-  `[[retimed]]` entries. Its `--release` run with them had not finished when this commit was made, so the grade of
-  release 1.4 is not signed off yet; release 1.3 (section 1.2 GHz grade) remains the signed-off grade.
+  `[[retimed]]` entries. Its `--release` run with them ended `SIGNOFF FAIL sardoal_dpd_1200: 29 passed; failed: rtl`:
+  13 registers of the RTL had no partner (in_flight, the engine queue's read_pointer and 8 more), and 135 next states
+  differed through them. The grade of release 1.4 is therefore not signed off; release 1.3 (section 1.2 GHz grade)
+  remains the signed-off grade.
 - Own checks 10 of 10 at each level, crossing tables 2 of 2 and 3 of 3, capture analyses 4 of 4 each, and release
   1.4's hand-off 8 of 8 (doc/release_1_4/, views-check 0.000 ps in every mode and corner). The grade's
-  hand-off failed views-check and views-doc at first, because it ran before its sign-off had written its report, and
-  was started again; it had not finished at this commit.
+  hand-off failed views-check and views-doc at first, because it ran before its sign-off had written its report; run
+  again, it passes 8 of 8 (doc/grade_1200/views.rst).
 
 Open:
-- The grade's `--release` run and its hand-off (views-check had no sign-off report when it first ran).
+- The grade's rtl check: the unpaired registers change from one full run to the next (its SAT effort is 100 conflicts
+  in a full run and 3,000 in a run of the check alone), so a longer `[[retimed]]` list is no cure. Keeping those
+  registers' names through synthesis is the next step for both levels.
 - The integration notes' figures (`make grade-figures`) were not run on release 1.4's databases; the integration notes
   still give release 1.1's and grade2's figures.
 - `make release-1-4` was not run as one chain: this run started its parts by hand, in the order the chain has.
