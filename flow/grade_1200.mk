@@ -40,6 +40,7 @@ GRADE_OTHER = 1.0625 GHz
 GRADE_NEW_REGISTER = u_clocks/engine_active_q
 GRADE_XPROP_MARK = engine_active_q
 GRADE_BENCH_OUT = $(BUILD)/signoff/grade_bench
+GRADE_HELD_REGISTERS = $(GRADE_HELD)
 else ifeq ($(GRADE_LEVEL),release_1_4)
 GRADE_SPEED = 1062
 GRADE_ROOT_PS = 941.176
@@ -61,9 +62,17 @@ GRADE_OTHER = 1.2 GHz
 GRADE_NEW_REGISTER =
 GRADE_XPROP_MARK = flush_done_toggle
 GRADE_BENCH_OUT = $(BUILD)/signoff/release_1_4_bench
+GRADE_HELD_REGISTERS = $(GRADE_HELD)
 else
 $(error GRADE_LEVEL must be grade_1200 or release_1_4, not $(GRADE_LEVEL))
 endif
+
+# Registers that synthesis would merge with an equal register or replace by a constant, held as
+# flip-flops of their own (SARDOAL_SYNTH_HELD, flow/hooks/synth.tcl), so that every register of the
+# RTL has a partner of its name in the netlist and sign-off's rtl check proves them without
+# [[retimed]] entries: ref_we equals obs_we (both load capture_busy), last_slot equals insert_slot
+# (both load ~last_slot at a row start), bit 0 of t_value and bit 15 of reciprocal are always 0.
+GRADE_HELD = ref_we last_slot t_value reciprocal
 
 GRADE_DIR = $(FLOW_ROOT)/grade_1200
 GRADE_BUILD = $(BUILD)/$(GRADE_LEVEL)
@@ -86,6 +95,7 @@ GRADE_PIN_SOURCE = $(FLOW_RESULTS)/../swap_irq/6_final.odb
 # and does not read it (the trial's netlist was the same bit for bit at 833 and 941 ps).
 GRADE_MAKE = SARDOAL_GRADE=$(GRADE_SPEED) SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
   SARDOAL_MACRO_REACH=$(GRADE_MACRO_REACH) SARDOAL_BALANCE_WITHIN='$(GRADE_BALANCE_WITHIN)' \
+  SARDOAL_SYNTH_HELD='$(GRADE_HELD_REGISTERS)' \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(GRADE_WORK) \

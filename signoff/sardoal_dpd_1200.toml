@@ -68,15 +68,6 @@ what = "unread_input"
 names = ["obs_in_data[0]", "obs_in_data[1]", "obs_in_data[2]", "obs_in_data[3]", "obs_in_data[4]", "obs_in_data[5]", "obs_in_data[6]", "obs_in_data[24]", "obs_in_data[25]", "obs_in_data[26]", "obs_in_data[27]", "obs_in_data[28]", "obs_in_data[29]", "obs_in_data[30]"]
 reason = "each 24-bit observation part is rounded to 16 bits by adding 2^7 and dropping 8 bits, so its bits 6 to 0 never reach the result"
 
-# Registers that synthesis merges or drops, whose fan-out the rtl check then times by its random runs
-[[retimed]]
-registers = ["ref_we", "u_engine.last_slot", "u_engine.in_flight*"]
-reason = "synthesis merges ref_we with obs_we (both load capture_busy) and last_slot with insert_slot (equal from reset, since both load ~last_slot at a row start), and in_flight is then indexed by insert_slot; the full run of release 1.4's first sign-off left these unpaired, and everything that differed came through them"
-
-[[retimed]]
-registers = ["u_capture.u_basis.t_value[0]", "u_actuator.u_bin.reciprocal[15]"]
-reason = "constant registers that synthesis removes: t_value is always loaded with bit 0 clear, and bit 15 of every reciprocal in the bin table is 0"
-
 # Observation crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -8,6 +8,10 @@
 # - state machines keep their RTL encoding (no FSM extraction or recoding);
 # - before the flip-flops are mapped, nets are split to single bits and each flip-flop is named
 #   after the register bit that it drives.
+# SARDOAL_SYNTH_HELD names registers (by their RTL names) that synthesis would otherwise merge
+# with an equal register or replace by a constant. Their flip-flops are held under a type that the
+# optimizers do not know from just after elaboration until every merging pass has run, and are then
+# mapped like the rest. Left empty (the default), the script runs the stock sequence unchanged.
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
@@ -25,6 +29,22 @@ memory_collect
 memory_map
 opt_clean
 
+# Held registers: each name must select at least one flip-flop, and only flip-flops with a plain
+# clock (a $dff, which is what elaboration gives a register with a synchronous reset)
+set held_registers [env_var_or_empty SARDOAL_SYNTH_HELD]
+if { [llength $held_registers] > 0 } {
+  set held_wires {}
+  foreach register $held_registers {
+    select -assert-min 1 w:$register %ci1:+\[Q\] t:\$dff %i
+    select -assert-none w:$register %ci1:+\[Q\] t:\$*dff* %i t:\$dff %d
+    lappend held_wires w:$register
+  }
+  select -set held_flops {*}$held_wires {*}[lrepeat [expr {[llength $held_wires] - 1}] %u] \
+    %ci1:+\[Q\] t:\$dff %i
+  tee -o $::env(REPORTS_DIR)/synth_held.txt select -list @held_flops
+  chtype -set \$__sardoal_held_dff @held_flops
+}
+
 # Coarse synthesis with the hierarchy, then keep every module above the minimum size
 synth -run coarse:fine -nofsm
 convert_liberty_areas
@@ -41,6 +61,17 @@ delete t:\$print
 splitnets
 yosys rename -wire t:\$_*DFF*
 opt -purge
+
+# Held registers back to plain flip-flops, after the last pass that merges flip-flops
+if { [llength $held_registers] > 0 } {
+  select -set held_flops t:\$__sardoal_held_dff
+  select -assert-min 1 @held_flops
+  chtype -set \$dff @held_flops
+  simplemap @held_flops
+  splitnets
+  yosys rename -wire t:\$_*DFF*
+  select -assert-none t:\$__sardoal_held_dff
+}
 
 # Flip-flops, then the logic
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
