@@ -20,36 +20,36 @@ sardoal_dpd_1200,bench_engine_cycles_per_row,224
 sardoal_dpd_1200,bench_forward_latency_cycles,13
 sardoal_dpd_1200,bench_passthrough_latency_cycles,2
 sardoal_dpd_1200,bench_tx_samples_per_cycle,1
-sardoal_dpd_1200,cell_area_um2,13608.4
+sardoal_dpd_1200,cell_area_um2,13622.3
 sardoal_dpd_1200,core_area_um2,29594
 sardoal_dpd_1200,die_area_um2,31120.1
 sardoal_dpd_1200,excepted_endpoints,192
 sardoal_dpd_1200,exceptions,14
-sardoal_dpd_1200,hold_slack_ns,0.011583
+sardoal_dpd_1200,hold_slack_ns,0.010279
 sardoal_dpd_1200,max_delays_ns,0.833
 sardoal_dpd_1200,period_ns,0.833333
-sardoal_dpd_1200,power_mw,56.5225
-sardoal_dpd_1200,setup_slack_ns,0.034728
-sardoal_dpd_1200,synth_cells,108626
-sardoal_dpd_1200,timed_endpoints,52018
-sardoal_dpd_1200,wire_length_um,513650
+sardoal_dpd_1200,power_mw,56.4131
+sardoal_dpd_1200,setup_slack_ns,0.046988
+sardoal_dpd_1200,synth_cells,108613
+sardoal_dpd_1200,timed_endpoints,52039
+sardoal_dpd_1200,wire_length_um,511074
 sardoal_dpd_1_4,bench_engine_cycles_per_row,224
 sardoal_dpd_1_4,bench_forward_latency_cycles,13
 sardoal_dpd_1_4,bench_passthrough_latency_cycles,2
 sardoal_dpd_1_4,bench_tx_samples_per_cycle,1
-sardoal_dpd_1_4,cell_area_um2,13625
+sardoal_dpd_1_4,cell_area_um2,13693.5
 sardoal_dpd_1_4,core_area_um2,29594
 sardoal_dpd_1_4,die_area_um2,31120.1
 sardoal_dpd_1_4,excepted_endpoints,192
 sardoal_dpd_1_4,exceptions,14
-sardoal_dpd_1_4,hold_slack_ns,0.008596
+sardoal_dpd_1_4,hold_slack_ns,0.011308
 sardoal_dpd_1_4,max_delays_ns,0.941
 sardoal_dpd_1_4,period_ns,0.941176
-sardoal_dpd_1_4,power_mw,49.555
-sardoal_dpd_1_4,setup_slack_ns,0.057568
-sardoal_dpd_1_4,synth_cells,108198
-sardoal_dpd_1_4,timed_endpoints,52012
-sardoal_dpd_1_4,wire_length_um,513664
+sardoal_dpd_1_4,power_mw,49.7116
+sardoal_dpd_1_4,setup_slack_ns,0.023186
+sardoal_dpd_1_4,synth_cells,108294
+sardoal_dpd_1_4,timed_endpoints,52033
+sardoal_dpd_1_4,wire_length_um,519145
 sardoal_dpd_capture_timing,bench_engine_cycles_per_row,224
 sardoal_dpd_capture_timing,bench_forward_latency_cycles,13
 sardoal_dpd_capture_timing,bench_passthrough_latency_cycles,2
