@@ -55,6 +55,8 @@ GRADE_FIGURES_SIGNOFF ?= $(GRADE_SIGNOFF)
 GRADE_FIGURES_CHAINS ?= $(GRADE_CHAINS)
 GRADE_FIGURES_RELEASED ?= $(BUILD)/signoff/swap_irq
 GRADE_FIGURES_RELEASED_CHAINS ?= $(SWAP_RESULTS)/scan_chains.txt
+# The bad input's database: the released level's own flow database, before its ECO
+GRADE_FIGURES_BAD_ODB ?= $(SWAP_RESULTS)/6_final.odb
 GRADE_FIGURES_REPORT_LIMITS ?= $(FLOW_ROOT)/signoff/sardoal_dpd_1200.limits.toml
 GRADE_FIGURES_OUT ?= $(BUILD)/grade_1200_figures
 GRADE_FIGURES_SOURCE ?= the grade's final database
@@ -93,14 +95,15 @@ grade-figures:
 	  --tsv $(GRADE_FIGURES_OUT)/figures.tsv
 	@$(MAKE) --no-print-directory grade-figures-bad
 
-# The sessions must refuse an extraction that leaves nets of the database without wires: release
-# 1.1's flow database, whose escaped names sign-off's extraction does not match. The tables must
-# refuse a session result without the synchronizer of the write pointer.
+# The sessions must refuse an extraction that leaves nets of the database without wires: the released
+# level's flow database (release 1.1's by default), whose escaped clock names and input buffers
+# sign-off's extraction of the ECO's database does not match. The tables must refuse a session
+# result without the synchronizer of the write pointer.
 grade-figures-bad:
 	@mkdir -p $(GRADE_FIGURES_OUT)
-	@if $(call grade_figures_session,1062,FF,$(GRADE_FIGURES_RELEASED),$(SWAP_RESULTS)/6_final.odb,bad_FF); then \
+	@if $(call grade_figures_session,1062,FF,$(GRADE_FIGURES_RELEASED),$(GRADE_FIGURES_BAD_ODB),bad_FF); then \
 	  echo "grade_figures passed a database that the extraction does not annotate"; exit 1; fi
-	@grep -E '^FAIL FF parasitics: driver clkbuf_.*u_passthrough.*_clk/Y has no extracted wire' \
+	@grep -E '^FAIL FF parasitics: (driver|load pin) .* has no extracted wire' \
 	  $(GRADE_FIGURES_OUT)/bad_FF.log | head -3 | grep .
 	@grep -v 'u_wr_pointer_sync' $(GRADE_FIGURES_OUT)/released_SS.tsv > $(GRADE_FIGURES_OUT)/bad_released_SS.tsv
 	@if $(call grade_figures_table,$(GRADE_FIGURES_OUT)/bad_released_SS.tsv) > $(GRADE_FIGURES_OUT)/bad_table.log 2>&1; then \
