@@ -58,7 +58,16 @@ release\_  c793aae +         1.2 GHz grade of release    +34.7      0           
 14_1       swap_irq +        1.4: flow, repair after                                                         2,468 macros
 (1.2 GHz)  release_1_4 +     placement, second ECO,
            grade_1200        full sign-off (FAIL: rtl)
+release\_  c793aae +         release 1.4 at 1.0625 GHz,  +23.2      0            +11.3       0         0     13,693 cells,
+14_2       swap_irq +        four registers held in                              (shift FF)                  2,468 macros
+(1.0625    release_1_4/      synthesis: flow, ECO,
+GHz)       rtl.patch         PASS with --release
+release\_  c793aae +         1.2 GHz grade of release    +47.0      0            +10.3       0         0     13,622 cells,
+14_2       swap_irq +        1.4, four registers held:                           (func FF)                   2,468 macros
+(1.2 GHz)  release_1_4 +     flow, ECO, PASS with
+           grade_1200        --release
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
-Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) ``grade1.rst`` (the grade's first full run) ``grade2.rst`` (the grade from one commit, signed off) and ``release14_1.rst`` (release 1.4 at both levels). The synthesis before these runs, with the first engine (about 59,600 cells for
+Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) ``grade1.rst`` (the grade's first full run) ``grade2.rst`` (the grade from one commit, signed off) ``release14_1.rst`` (release 1.4 at both levels) and ``release14_2.rst`` (release 1.4 again at both levels, with the
+registers that synthesis merged held, signed off). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

@@ -80,7 +80,8 @@ failed ``rtl`` alone:
 The early run of the first ECO named other unpaired registers (u_capture.u_basis.t_value[0] and
 u_actuator.u_bin.reciprocal[15]). Release 1.0's netlist has the same merges and passes ``rtl`` alone in this build
 (``--only rtl``, 720 of 26,029 points on random runs). In the full runs the check's SAT effort was 100 conflicts, in
-the run alone 3,000. The five registers are ones that synthesis merges or drops: ref_we with obs_we (both load
+the run alone 3,000 (a misreading, corrected in release14_2.rst, section Synthesis: the folder keeps only the last
+pass's solver command). The five registers are ones that synthesis merges or drops: ref_we with obs_we (both load
 capture_busy), last_slot with insert_slot (equal from reset), with in_flight indexed by the kept one, and t_value[0]
 and reciprocal[15], which are constant 0. Both release 1.4 configurations list them under ``[[retimed]]``
 (``9415ce1``), so that what they feed rests on the random runs.

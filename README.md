@@ -68,9 +68,9 @@ Open, each listed in `signoff/pending` or in `runs/`:
   models correct both
 - the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
   1.3; what stays open about it is in the section 1.2 GHz grade below
-- release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end at both levels: the
-  1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run release14_1), and the grade fails sign-off's
-  rtl check alone (29 passed); see section Release 1.4
+- release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end at both levels, and both
+  are signed off (`SIGNOFF PASS sardoal_dpd_1_4` and `SIGNOFF PASS sardoal_dpd_1200` with `--release`, run
+  release14_2); what stays open about it is in section Release 1.4
 
 ## Hand-off
 
@@ -312,62 +312,63 @@ moves by one bit at most (`make r14-assert-bad` sees it stop a copy whose flush 
 
 Both levels were laid out again from RTL with the grade's flow and ECO (`make r14-gds r14-flow-timing r14-eco` at
 1.0625 GHz, the grade's targets at 1.2 GHz), as drop-ins for release 1.1: `[frozen]` holds ports, pins, pin order and
-outline to release 1.1's final database. `make release-1-4` is the chain that rebuilds both from one commit. The
-1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked limits of release 1.0; the
-grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO of release 1.1 stay in
-the chain, since they build the `[frozen]` start; no earlier script is left unused.
+outline to release 1.1's final database. Synthesis keeps four registers as flip-flops of their own that it would
+otherwise merge with an equal register or replace by a constant (ref_we, last_slot, t_value and reciprocal;
+`SARDOAL_SYNTH_HELD` in flow/hooks/synth.tcl, set by `GRADE_HELD` in flow/grade_1200.mk), so every register of the RTL
+has a partner of its name in the netlist and sign-off's rtl check pairs them all, with no `[[retimed]]` entry. Releases
+1.0 and 1.1 are synthesized as before (the setting is empty there). `make release-1-4` is the chain that rebuilds both
+levels from one commit. The 1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked
+limits of release 1.0; the grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO
+of release 1.1 stay in the chain, since they build the `[frozen]` start; no earlier script is left unused.
 
-![Routed release 1.4 at 1.0625 GHz, run release14_1](runs/release14_layout.png)
+![Routed release 1.4 at 1.0625 GHz, run release14_2](runs/release14_2_layout.png)
 
-The figures come from the run release14_1 (runs/release14_1.rst): the full sign-off runs with `--record` of both
-levels, on the databases of the second ECO. The 1.0625 GHz level's `--release` run on the same database compared them
-within 2% (`record`, 19 of 19).
+The figures come from the run release14_2 (runs/release14_2.rst), built from the design, flow and configuration files
+of `3d5b7bf` (`e2a7d5f` adds the record): sign-off with `--record` on the checks that give the record's figures, then the full `--release` run of each
+level on the same databases, which compared them within 2% (`record`, 19 of 19).
 
 | Target (specification) | Limit | 1.0625 GHz | 1.2 GHz grade |
 |---|---|---|---|
-| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +57.6, +178.0, +244.1 ps | +34.7, +149.2, +211.2 ps |
-| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +21.4, +15.0, +8.6 ps | +25.9, +20.8, +11.6 ps |
-| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,151.5 ps or more; hold +14.9, +19.6, +11.8 ps | setup +5,170.3 ps or more; hold +25.9, +20.8, +12.5 ps |
-| Worst slack of the paths through the macros, func (estimate, typical macro views; `make r14-paths`, `make grade-paths`) | at least 0 at SS and FF | setup +167.3 ps at SS, +455.4 ps at FF; hold +90.9 ps at SS, +15.2 ps at FF | setup +171.8 ps at SS, +403.3 ps at FF; hold +91.2 ps at SS, +15.2 ps at FF |
-| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`); pin table written again from the rebuilt release 1.1 database equals the committed one | equal (sign-off `frozen`) |
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +23.2, +156.2, +229.2 ps | +47.0, +170.1, +223.3 ps |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +32.7, +22.6, +13.9 ps | +36.3, +21.8, +10.3 ps |
+| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,157.4 ps or more; hold +32.7, +17.1, +11.3 ps | setup +5,210.3 ps or more; hold +16.7, +15.8, +11.7 ps |
+| Worst slack of the paths through the macros, func (estimate, typical macro views; `make r14-paths`, `make grade-paths`) | at least 0 at SS and FF | setup +239.2 ps at SS, +519.0 ps at FF; hold +86.1 ps at SS, +15.0 ps at FF | setup +235.5 ps at SS, +444.8 ps at FF; hold +86.2 ps at SS, +11.7 ps at FF |
+| Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`) | equal (sign-off `frozen`) |
 | Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | 13, 2, 1.0, 224 |
-| Skew within each domain (own `clock-check`) | at most 80 ps | SS 25.4 / 50.8 / 55.3 / 11.9 ps; FF at most 47.9 | SS 15.9 / 31.8 / 46.7 / 13.8 ps; FF at most 37.0 |
-| Skew at crossing registers | at most 80 ps | SS 57.8 (clk_div2), 51.2 (clk_div4); FF 54.2, 40.8 | SS 28.4 (clk_div2), 48.7 (clk_div4); FF 31.5, 41.8 |
-| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 288.6 / 329.3 / 324.1 ps | 296.8 / 316.5 / 338.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 33.9 ps | 37.4 ps |
-| Slew, capacitance | at most 320 ps, Liberty's | 257.9 ps at FF, 254.3 ps at SS (scan enable pins); 20.8 of 23.04 fF | 257.0 ps at SS; 21.4 of 23.04 fF |
-| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.75%, 3.61% | 2.73%, 12.40% |
-| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.24%; 49.6 mW at TT | 2.53%; 56.5 mW at TT |
+| Skew within each domain (own `clock-check`) | at most 80 ps | SS 25.9 / 64.4 / 38.8 / 10.4 ps; FF at most 56.6 | SS 32.2 / 35.7 / 53.7 / 3.5 ps; FF at most 36.4 |
+| Skew at crossing registers | at most 80 ps | SS 61.6 (clk_div2), 54.0 (clk_div4); FF 63.2, 41.3 | SS 29.7 (clk_div2), 62.3 (clk_div4); FF 36.9, 49.5 |
+| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 302.9 / 341.9 / 334.3 ps | 313.4 / 314.2 / 345.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | 39.1 ps |
+| Slew, capacitance | at most 320 ps, Liberty's | 299.3 ps at SS; 21.3 of 23.04 fF | 282.3 ps at FF; 20.9 of 23.04 fF |
+| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.96%, 2.56% | 2.68%, 12.41% |
+| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.24%; 49.7 mW at TT | 2.53%; 56.4 mW at TT |
 | Routing, DRC, LVS | M2 to M7, no overflow, clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
-| Placed cells, cell area | size check | 108,470; 13,625.0 um2 | 109,139; 13,608.4 um2 |
+| Placed cells, cell area | size check | 108,957; 13,693.5 um2 | 108,937; 13,622.3 um2 |
 
-Sign-off, in run release14_1:
+Sign-off, in run release14_2:
 - 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --release` ends
-  `SIGNOFF PASS sardoal_dpd_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with `record`
-  compared against the rows that the run before wrote. That run (`--record`, configuration before `9415ce1`) passed 28
-  checks and failed `rtl` alone, through registers that synthesis merges or drops. In the passing run, 1,407 of 25,992
-  of the rtl check's compare points rest on random cycles, and 1,228 points behind the `[[retimed]]` registers never
-  changed in those cycles, so the rtl check does not judge them (the scheduler state of the engine among them).
-- 1.2 GHz grade: the full run with `--record` passed 28 checks and failed `rtl` alone, for the same reason, before the
-  `[[retimed]]` entries. Its `--release` run with them ended `SIGNOFF FAIL sardoal_dpd_1200: 29 passed; failed: rtl`:
-  13 registers of the RTL had no partner (in_flight, the engine queue's read_pointer and 8 more), and 135 next states
-  differed through them. The grade of release 1.4 is therefore not signed off; release 1.3 (section 1.2 GHz grade)
-  remains the signed-off grade.
-- Own checks 10 of 10 at each level, crossing tables 2 of 2 and 3 of 3, capture analyses 4 of 4 each, and release
-  1.4's hand-off 8 of 8 (doc/release_1_4/, views-check 0.000 ps in every mode and corner). The grade's
-  hand-off failed views-check and views-doc at first, because it ran before its sign-off had written its report; run
-  again, it passes 8 of 8 (doc/grade_1200/views.rst).
+  `SIGNOFF PASS sardoal_dpd_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Its rtl check pairs
+  every register; 142 of 26,008 compare points (all in the engine's rotator) rest on 64 random runs of 20,000 cycles, without a
+  difference.
+- 1.2 GHz grade: `signoff run signoff/sardoal_dpd_1200.toml --release` ends
+  `SIGNOFF PASS sardoal_dpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Its rtl check pairs
+  every register; 715 of 26,011 compare points (681 in the rotator, 32 in the engine's scheduler and solver, and two more) rest on
+  the random runs, without a difference. The grade of release
+  1.4 is signed off and replaces release 1.3 (section 1.2 GHz grade).
+- Both mutant runs leave one survivor, bit 0 of the tap's interpolation sum stuck at 0, which `make formal-tap`
+  proves equivalent.
+- Own checks 10 of 10 at each level, crossing tables 2 of 2 and 3 of 3, capture analyses 4 of 4 each,
+  and the hand-off of both levels, 8 of 8 each (doc/release_1_4/, doc/grade_1200/; views-check 0.000 ps
+  in every mode and corner).
 
 Open:
-- The grade's rtl check: the unpaired registers change from one full run to the next (its SAT effort is 100 conflicts
-  in a full run and 3,000 in a run of the check alone), so a longer `[[retimed]]` list is no cure. Keeping those
-  registers' names through synthesis is the next step for both levels.
-- The integration notes' figures (`make grade-figures`) were not run on release 1.4's databases; the integration notes
-  still give release 1.1's and grade2's figures.
-- `make release-1-4` was not run as one chain: this run started its parts by hand, in the order the chain has.
-- Local CI was not run at this commit; the steps it adds (`r14-bench`, `r14-unit`, `r14-assert-bad`, and
-  `grade-bench` on release 1.4's sources) each ran alone and passed.
-
+- `make release-1-4` was not run as one chain. Run release14_2 started the two lanes and the sign-off and check steps
+  by hand on the build of release14_1, whose release 1.0 and 1.1 databases (the `[frozen]` start) it reused, and took
+  the record's figures from a sign-off run of the checks that give them rather than from a full run.
+- The integration notes still give the figures of release 1.1 and of run grade2 (release 1.3). `make grade-figures`
+  ran on release14_2's databases (build/grade_1200_figures), but its tables are not yet in doc/integration.rst.
+- The held registers' selection checks in synthesis were seen to fail on a small design outside the project only; no
+  make target plants a bad name.
 
 ## Build
 
