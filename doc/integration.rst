@@ -646,3 +646,85 @@ The formula holds only if the phase of clk_obs against clk_root wanders, so that
 capture period. clk_obs must therefore not be locked to clk_root, for example by deriving both from one PLL with a fixed
 ratio. A fixed phase that falls inside the aperture makes a failure far more likely than the table says, and one that
 stays clear of it hides the risk until the phase moves.
+
+Release 1.4
+-----------
+
+Release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end (interface, sections
+Observation input and IRQ_STATUS and IRQ_ENABLE) at both grades, and lays both out again from RTL. Each is a drop-in for
+release 1.1: sign-off's frozen check holds its ports, pins, pin order and outline to release 1.1's database, so a SoC
+floorplan made for release 1.1 takes either as it is, and firmware sees the registers of release 1.1. Everything inside
+the outline is new, so the SoC takes a new set of views and must time the block again. The rules of the sections above
+hold as they stand; the figures in sections Release 1.1, Release 1.2 and 1.2 GHz grade are those of release 1.1 and of
+run grade2, and this section gives release 1.4's (run release14_2).
+
+=========================== ============================================== ==============================================
+Item                        1.0625 GHz grade                               1.2 GHz grade
+=========================== ============================================== ==============================================
+Views                       ``make r14-handoff``, into build/              ``make grade-handoff``, into build/
+                            views_release_1_4, with release 1.2's file      views_grade_1200, file names
+                            names ``sardoal_dpd_*``; document               ``sardoal_dpd_1200_*``; document
+                            doc/release_1_4/views.rst                       doc/grade_1200/views.rst
+Crossing table              doc/release_1_4/crossings.rst                   doc/grade_1200/crossings.rst
+Scan chains                 the level's own order and lengths, below        the grade's own order and lengths, below
+=========================== ============================================== ==============================================
+
+The flush adds synchronizers and registers on clk_obs and clk_div2, and both flows stitch their chains by their own
+placement, so the test program must take the chain file of the views it uses (``*_scan_chains.txt``). The protocol of
+section Scan and of release 1.2's scan capture does not change.
+
+=====  ========  ============================  ===========================  ===========================================
+Chain  Domain    Length, 1.0625 GHz            Length, 1.2 GHz              scan_out against scan_in (1.0625, 1.2 GHz)
+=====  ========  ============================  ===========================  ===========================================
+0      clk_div2  1,228 (release 1.1: 1,222)    1,228                        true, true
+1      clk_div4  1,238                         1,238                        true, true
+2      clk_div4  1,239 (1,238)                 1,239                        inverted, inverted
+3      clk_div4  1,239                         1,239                        inverted, inverted
+4      clk_root  1,024                         1,025                        true, inverted
+5      clk_root  1,025 (1,024)                 1,025                        inverted, inverted
+6      clk_root  1,025                         1,025                        inverted, inverted
+7      clk_obs   291 (280)                     291                          inverted, inverted
+=====  ========  ============================  ===========================  ===========================================
+
+Every chain holds a new order against release 1.1 at either grade. The 1.2 GHz grade's one new register,
+engine_active_q, is at chain 4, position 187.
+
+Figures of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-figures GRADE_FIGURES_RELEASED=build/signoff/release_1_4`` (with the chain file and bad database of
+release 1.4's flow, ``GRADE_FIGURES_RELEASED_CHAINS`` and ``GRADE_FIGURES_BAD_ODB``) gives the tables of section 1.2 GHz
+grade on release 1.4's databases, with release 1.4 at 1.0625 GHz as the released grade. The budgets are those of that
+section. Every port now meets the 1.0625 GHz budget too: pt_in, which missed it by 20.9 ps in grade2, has +12.2 ps.
+
+===========================  ==============  ========================  ======  ======  ===========
+Ports (release14_2)          Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
+===========================  ==============  ========================  ======  ======  ===========
+tx_in_data, tx_in_valid      +168.7          +122.9                    +212.2  +258.0  +16.4
+pt_in_data, pt_in_valid      +69.4           +12.2                     +112.8  +166.1  +10.3
+dac_out_data, dac_out_valid  +190.5          +136.7                    +204.4  +237.7  +43.6
+pt_out_data, pt_out_valid    +173.9          +116.7                    +170.8  +202.6  +60.5
+obs_in_data, obs_in_valid    +485.2          +399.4                    +550.1  +629.6  +41.2
+AXI4-Lite inputs             +383.0          +285.7                    +448.1  +519.8  +53.3
+AXI4-Lite outputs and irq    +679.3          +582.0                    +641.8  +674.6  +26.1
+===========================  ==============  ========================  ======  ======  ===========
+
+The observation FIFO's synchronizers, in the form and with the assumed tau and aperture of section Observation FIFO
+synchronizers; the 1.0625 GHz rows are release 1.4's database at that grade, the 1.2 GHz rows the grade's.
+
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+Grade      Crossing                            T_c (ps) t_launch    t_setup    t_r (ps) tau 10 ps    tau 20 ps    tau 50 ps
+                                                        (ps)        (ps)
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   92.4        11.5       1778.5   9.7e62 years 2.3e24 years 15.7 years
+1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   94.4        11.5       1776.5   7.9e62 years 2.1e24 years 15.1 years
+1.0625 GHz both pointers                                                                4.4e62 years 1.1e24 years 7.71 years
+1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   95.0        10.8       1560.9   2.7e53 years 3.4e19 years 58 days
+1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   101.8       11.1       1553.8   1.3e53 years 2.4e19 years 50.4 days
+1.2 GHz    both pointers                                                                8.9e52 years 1.4e19 years 27 days
+========== =================================== ======== =========== ========== ======== ============ ============ ==========
+
+The flush handshake's two toggles (flush request and answer) cross through two flops as well; they change once per
+capture command, far less often than the pointers, and are left out of the table. Sign-off's power of the grade at TT
+on the workload run is 56.4 mW at clk_root 833.333 ps, 80.6 mA at 0.7 V for one copy (estimate, typical macro views);
+release 1.4 at 1.0625 GHz reads 49.7 mW. Like every power figure here, they are estimates.

@@ -55,6 +55,7 @@ GRADE_FIGURES_SIGNOFF ?= $(GRADE_SIGNOFF)
 GRADE_FIGURES_CHAINS ?= $(GRADE_CHAINS)
 GRADE_FIGURES_RELEASED ?= $(BUILD)/signoff/swap_irq
 GRADE_FIGURES_RELEASED_CHAINS ?= $(SWAP_RESULTS)/scan_chains.txt
+GRADE_FIGURES_RELEASED_NAME ?= release 1.1
 # The bad input's database: the released level's own flow database, before its ECO
 GRADE_FIGURES_BAD_ODB ?= $(SWAP_RESULTS)/6_final.odb
 GRADE_FIGURES_REPORT_LIMITS ?= $(FLOW_ROOT)/signoff/sardoal_dpd_1200.limits.toml
@@ -80,6 +81,7 @@ grade_figures_table = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/grade_figures.py \
   --report $(GRADE_FIGURES_SIGNOFF)/report.json --instances $(GRADE_FIGURES_SIGNOFF)/power/instances.tsv \
   --report-limits $(GRADE_FIGURES_REPORT_LIMITS) --limits $(FLOW_ROOT)/signoff/sardoal_dpd_1200.limits.toml \
   --chains $(GRADE_FIGURES_CHAINS) --released-chains $(GRADE_FIGURES_RELEASED_CHAINS) \
+  --released-name "$(GRADE_FIGURES_RELEASED_NAME)" \
   --tau $(GRADE_FIGURES_TAU) --aperture $(GRADE_FIGURES_APERTURE) --source "$(GRADE_FIGURES_SOURCE)"
 
 .PHONY: grade-figures grade-figures-bad

@@ -132,7 +132,8 @@ All on sign-off's export and extraction of the ``--record`` runs (build/signoff/
   +86.2 / +11.7 ps for the grade.
 * ``make grade-figures`` with release 1.4 at 1.0625 GHz as the released level (``GRADE_FIGURES_RELEASED``) wrote its
   tables into build/grade_1200_figures; its bad inputs failed as they must once the bad database became a setting
-  (``e296582``). The integration notes do not carry these tables yet.
+  (``e296582``). It ran again with the released level's name in its chain table (``GRADE_FIGURES_RELEASED_NAME``),
+  and the integration notes' section Release 1.4 carries its tables.
 
 Checks not run or left open
 ---------------------------
@@ -143,6 +144,6 @@ Checks not run or left open
   cannot write it.
 * The held-register selection checks of synthesis were seen to fail only on a small design outside the project; no
   make target plants a bad name in the flow.
-* The integration notes still give release 1.1's and grade2's figures.
+* The integration notes' earlier sections keep release 1.1's and grade2's figures; section Release 1.4 gives this run's.
 * The run's own checks started before the ``--release`` runs ended, on the ``--record`` runs' exports of the same
   databases.

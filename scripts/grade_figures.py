@@ -189,6 +189,7 @@ def main():
     parser.add_argument("--limits", required=True, help="the grade's limits")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--released-chains", required=True)
+    parser.add_argument("--released-name", default="release 1.1", help="the released level, for the chain table")
     parser.add_argument("--tau", nargs="+", type=float, required=True)
     parser.add_argument("--aperture", type=float, required=True)
     parser.add_argument("--source", required=True)
@@ -309,7 +310,7 @@ def main():
             change = f"{length - len(before['order']):+d} registers, new order"
         chain_rows.append([str(number), chain["domain"], f"{length:,}", "inverted" if length % 2 else "true", change])
         tsv.append(["chain", str(number), chain["domain"], str(length), change])
-    sections.append(rst_table(["Chain", "Domain", "Length", "scan_out against scan_in", "Against release 1.1"],
+    sections.append(rst_table(["Chain", "Domain", "Length", "scan_out against scan_in", f"Against {args.released_name}"],
                               chain_rows))
     print("grade_figures: chains " + ", ".join(f"{row[0]} {row[2]}" for row in chain_rows))
 

@@ -365,8 +365,9 @@ Open:
 - `make release-1-4` was not run as one chain. Run release14_2 started the two lanes and the sign-off and check steps
   by hand on the build of release14_1, whose release 1.0 and 1.1 databases (the `[frozen]` start) it reused, and took
   the record's figures from a sign-off run of the checks that give them rather than from a full run.
-- The integration notes still give the figures of release 1.1 and of run grade2 (release 1.3). `make grade-figures`
-  ran on release14_2's databases (build/grade_1200_figures), but its tables are not yet in doc/integration.rst.
+- The integration notes give release 1.4's views, scan chains, port margins of the grade, synchronizer figures and
+  power in their section Release 1.4 (run release14_2, `make grade-figures` with release 1.4 as the released grade);
+  their earlier sections keep release 1.1's and grade2's figures.
 - The held registers' selection checks in synthesis were seen to fail on a small design outside the project only; no
   make target plants a bad name.
 
