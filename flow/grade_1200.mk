@@ -355,3 +355,17 @@ GRADE_PATHS_OUT ?= $(GRADE_BUILD)/paths
 grade-paths:
 	$(MAKE) --no-print-directory grade-study-sta GRADE_STUDY_GRADE=$(GRADE_SPEED) GRADE_STUDY_SIGNOFF=$(GRADE_SIGNOFF) \
 	  GRADE_STUDY_OUT=$(GRADE_PATHS_OUT) GRADE_STUDY_CORNERS="SS FF" GRADE_STUDY_JOBS=3
+
+# The held registers' selection checks (flow/hooks/synth.tcl) on a bad input: synthesis of the
+# grade's sources with a name that selects no flip-flop must stop on the assertion, in a scratch
+# work folder.
+GRADE_HELD_BAD_WORK = $(GRADE_BUILD)/held_bad
+.PHONY: grade-held-bad
+grade-held-bad: $(GRADE_SOURCES)
+	rm -rf $(GRADE_HELD_BAD_WORK)
+	mkdir -p $(GRADE_HELD_BAD_WORK)
+	if $(GRADE_MAKE) WORK_HOME=$(GRADE_HELD_BAD_WORK) SARDOAL_SYNTH_HELD='ref_we no_such_register' synth \
+	  > $(GRADE_HELD_BAD_WORK)/synth.log 2>&1; then \
+	  echo "grade-held-bad: synthesis passed a held name that selects no flip-flop"; exit 1; fi
+	grep -m 1 'Assertion failed: selection contains 0 elements.*w:no_such_register' $(GRADE_HELD_BAD_WORK)/synth.log
+	test ! -f $(GRADE_HELD_BAD_WORK)/results/asap7/sardoal_dpd/$(GRADE_VARIANT)/1_2_yosys.v

@@ -19,8 +19,8 @@ optimizer knows, from just after elaboration until after the last pass that merg
 like the others. The grade and release 1.4 set it to ``ref_we last_slot t_value reciprocal`` (``GRADE_HELD`` in
 flow/grade_1200.mk). Left empty, the script runs its earlier commands only, so releases 1.0 and 1.1 are built as
 before. Each name must select at least one flip-flop, and only plain ones (``select -assert-min`` and
-``-assert-none``); on a small design of three registers outside the project the same commands kept all three, and
-stopped with an assertion on a name that selects nothing.
+``-assert-none``). ``make grade-held-bad`` (in CI) synthesizes the grade's sources with a name that selects nothing and
+must see synthesis stop on that assertion; it does, in 9 s.
 
 A comparison of flip-flop names of the grade's new netlist against the RTL's registers (elaborated, flattened, split to
 bits) finds every register of the RTL with a partner of its name, except registers that carry a port's name in the
@@ -142,8 +142,6 @@ Checks not run or left open
   ``[frozen]`` start), started the two lanes, the sign-off runs and the checks by hand, and wrote the record's figures
   with a sign-off run of the checks that give them (``--record --only``), since a release run compares the record and
   cannot write it.
-* The held-register selection checks of synthesis were seen to fail only on a small design outside the project; no
-  make target plants a bad name in the flow.
 * The integration notes' earlier sections keep release 1.1's and grade2's figures; section Release 1.4 gives this run's.
 * The run's own checks started before the ``--release`` runs ended, on the ``--record`` runs' exports of the same
   databases.
