@@ -145,3 +145,5 @@ Checks not run or left open
 * The integration notes' earlier sections keep release 1.1's and grade2's figures; section Release 1.4 gives this run's.
 * The run's own checks started before the ``--release`` runs ended, on the ``--record`` runs' exports of the same
   databases.
+* Local CI (``.ci/run`` in a fresh clone of ``7ca9c52``, empty HOME) passed 20 of 20 steps in 28 minutes, with
+  ``grade-held-bad`` among them.

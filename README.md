@@ -368,6 +368,8 @@ Open:
 - The integration notes give release 1.4's views, scan chains, port margins of the grade, synchronizer figures and
   power in their section Release 1.4 (run release14_2, `make grade-figures` with release 1.4 as the released grade);
   their earlier sections keep release 1.1's and grade2's figures.
+- Local CI (`.ci/run` in a fresh clone of `7ca9c52` with an empty HOME) passed 20 of 20 steps in 28 minutes; the
+  commits after it change documents only.
 
 ## Build
 
