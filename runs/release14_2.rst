@@ -135,6 +135,9 @@ All on sign-off's export and extraction of the ``--record`` runs (build/signoff/
   (``e296582``). It ran again with the released level's name in its chain table (``GRADE_FIGURES_RELEASED_NAME``),
   and the integration notes' section Release 1.4 carries its tables.
 
+* Local CI (``.ci/run`` in a fresh clone of ``7ca9c52``, empty HOME) passed 20 of 20 steps in 28 minutes, with
+  ``grade-held-bad`` among them.
+
 Checks not run or left open
 ---------------------------
 
@@ -145,5 +148,3 @@ Checks not run or left open
 * The integration notes' earlier sections keep release 1.1's and grade2's figures; section Release 1.4 gives this run's.
 * The run's own checks started before the ``--release`` runs ended, on the ``--record`` runs' exports of the same
   databases.
-* Local CI (``.ci/run`` in a fresh clone of ``7ca9c52``, empty HOME) passed 20 of 20 steps in 28 minutes, with
-  ``grade-held-bad`` among them.
