@@ -7,7 +7,7 @@ sign-off's ``rtl`` check. Four registers of the RTL had no partner in the netlis
 replaced ``t_value[0]`` and ``reciprocal[15]`` (always 0) by constants. Through them, the check's proof left the
 engine's scheduler (in_flight, the queue's pointers, live, insert_j and more) unpaired. This run lays both levels out
 again from the same RTL (release 1.4's patches, unchanged) with a synthesis that keeps those four registers as
-flip-flops of their own (``3d5b7bf``), and with the ``[[retimed]]`` entries removed from both configurations.
+flip-flops of their own (``0f83abd``), and with the ``[[retimed]]`` entries removed from both configurations.
 
 .. image:: release14_2_layout.png
 

@@ -324,7 +324,7 @@ of release 1.1 stay in the chain, since they build the `[frozen]` start; no earl
 ![Routed release 1.4 at 1.0625 GHz, run release14_2](runs/release14_2_layout.png)
 
 The figures come from the run release14_2 (runs/release14_2.rst), built from the design, flow and configuration files
-of `3d5b7bf` (`e2a7d5f` adds the record): sign-off with `--record` on the checks that give the record's figures, then the full `--release` run of each
+of `0f83abd` (`e2a7d5f` adds the record): sign-off with `--record` on the checks that give the record's figures, then the full `--release` run of each
 level on the same databases, which compared them within 2% (`record`, 19 of 19).
 
 | Target (specification) | Limit | 1.0625 GHz | 1.2 GHz grade |
