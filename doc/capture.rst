@@ -3,7 +3,8 @@ Capture and basis
 
 The capture unit (``dpd_capture``) records what the block sent and what the power amplifier
 returned, and turns the pair into feedback rows for the coefficient engine. A capture writes
-512 reference samples and 512 observation samples into two 256x64 buffers. After a good
+512 reference samples, each the output of an eight-tap alignment filter over the dac_out samples
+around it, and 512 observation samples into two 256x64 buffers. After a good
 capture, a row pass reads both buffers back and hands one row of 14 basis terms plus the
 desired sample to the engine for each reference index. The unit runs on ``clk_div2_capture``
 with the reset ``capture_rst_n``. The buffers and their port arbiter (``dpd_capture_port``) sit on
@@ -37,8 +38,9 @@ and ``capture_done`` is set. The register block answers the refused cases with S
 Capture
 -------
 
-Reference samples are taken from ``ref_data``, which is the actuator's ``dac_out`` data register
-on clk_root. Observation samples are the FIFO words rounded to 16 bits per part.
+Reference samples are filtered from ``ref_data``, which is the actuator's ``dac_out`` data
+register on clk_root, and ``ref_previous``, an actuator register that holds the dac_out value of
+the clk_root cycle before. Observation samples are the FIFO words rounded to 16 bits per part.
 
 .. list-table:: Capture timing (E0 is the command edge, n0 its clk_root edge number)
    :header-rows: 1
@@ -52,15 +54,27 @@ on clk_root. Observation samples are the FIFO words rounded to 16 bits per part.
    * - E0 + 7, or E0 + 8 at some clk_obs phases
      - FIFO flushed (read pointer moved to the flush point that the write side answered with),
        filling starts
-   * - E0 + 1 + i, i = 0 .. 511
-     - reference sample i = ``ref_data`` held before the edge, that is, the value loaded at
-       clk_root edge n0 + 2i + 1
+   * - E0 + k, k >= 0
+     - the filter's delay line takes ``ref_data`` and ``ref_previous``, the values loaded at
+       clk_root edges n0 + 2k - 1 and n0 + 2k - 2
+   * - E0 + 6 + i, i = 0 .. 511
+     - reference sample i, filtered from the values loaded at clk_root edges n0 + 2i - 2 to
+       n0 + 2i + 5, is packed
    * - first edge at which ``fifo_count`` >= 3
      - pop 0 (``fifo_pop`` rises combinationally in that cycle)
    * - every following edge
      - pop j = 1, 2, ... until observation sample 511 is written
    * - edge after both writes are complete
      - ``capture_busy`` cleared, ``capture_done`` set
+
+The alignment filter computes r(i) of the specification's section Alignment filter in three
+steps. After edge E0 + 3 + i the four-pair delay line holds the eight values of sample i. Each
+of the 32 products h(j) times a 16-bit part is split into a 16 x 9 and a 16 x 8 partial product,
+registered at E0 + 4 + i, as in ``dpd_basis``, so no multiplier and adder tree share a cycle. The
+16 partial products of each part are summed with the rounding constant, shifted and saturated
+into a register at E0 + 5 + i, and the sample is packed at the next edge. The last reference
+word is written at E0 + 518, before pop 511 at the earliest (E0 + 519), so the observation
+still ends every capture.
 
 Pop j gives observation sample j - (LOOP_DELAY - 8) when that index lies in 0 .. 511. The first
 LOOP_DELAY - 8 pops are discarded, and LOOP_DELAY values below 8 act as 8. Each part is rounded

@@ -313,3 +313,87 @@ are counted in cycles; hold on the study database does not depend on the period;
 are untouched by the engine changes; the I/O arithmetic (454 and 392 ps), the 3% uncertainties and the scan budgets
 are right; the macros' minimum period (157 ps) is no limit; the register map and interrupt are unchanged; and the build
 stays under five hours (about three hours from clean4's stage times).
+
+Review of the loop alignment filter
+-----------------------------------
+
+The alignment filter and the firmware alignment (specification, section Loop alignment) change the architecture, so
+the changed plan was reviewed in the same way, against the requirements and the plan. The reviewer modelled the cases
+with model/loop.py and model/pa.py and synthesized the filter alone at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LA-1
+     - The plan bounds no frequency offset of clk_obs. A capture spans 1,024 clk_root samples, so 20 ppm moves the
+       fraction by 0.02 samples within one capture, beyond the 1/64 sample that costs about 8 dB, and the fraction moves
+       0.005 samples in less time than firmware needs to measure it.
+     - serious
+     - clk_obs must stay within 2 ppm of half the clk_root frequency (specification, section Loop alignment;
+       integration notes, section Clocks). Firmware measures every capture that feeds rows and forms rows only from one
+       whose own windows confirm the alignment.
+     - none: the testbench and the float reference run clk_obs at exactly half the clk_root rate
+   * - LA-2
+     - The filter alone synthesizes to about 17,400 to 18,400 cells, some 2,100 um2 placed, about 7 points of
+       utilization. It cannot be added by a metal-only change, and the plan gives neither its area nor its place.
+     - serious
+     - Both levels of release 1.4 are laid out again from RTL at the fixed outline, with the filter in the capture band.
+       The run record gives its cells and the utilization.
+     - sign-off of both levels
+   * - LA-3
+     - After a fit the predistorted dac_out has power beyond the filter's band of +-0.2 of the clk_root rate, where the
+       least-squares design is wrong by -26 to -30 dB at 0.3. The reference error then rises from -75 dB to about -53 dB,
+       the error of a 0.005-sample delay, and a second fit's residual is 2.8 to 4.4 dB worse than with an exact reference.
+     - minor
+     - None in hardware: a wider band is worse and 16 taps gain only 4 dB for twice the area. The specification states
+       the floor and gives the Convergence figures for the first fit from a cold start.
+     - none: no run fits twice
+   * - LA-4
+     - R has a condition number of 2.3e6. In single precision R^-1 g(c) is off by up to 924 LSB, and the reference error
+       rises to -22 dB.
+     - serious
+     - The specification requires double precision for the coefficients and for the search.
+     - model/loop.py and the testbench, both in double precision
+   * - LA-5
+     - The procedure can set ALIGN_OFFSET outside 0 to 31 (L = 31 and t = 31.4 give A = 32), and the search near the end
+       of the range reads outside the window.
+     - serious
+     - Step 3 moves LOOP_DELAY by A - 8 when A falls outside 2 to 29, so the lag returns to about 8.
+     - none: the testbench's delays keep A near 8
+   * - LA-6
+     - A write to ALIGN_FILTER during a capture changes the reference partway through it, tap pair by tap pair, and the
+       capture still ends good.
+     - serious
+     - The register block refuses ALIGN_FILTER0 to ALIGN_FILTER3 with SLVERR while capture_busy is set.
+     - bench ``regs``
+   * - LA-7
+     - With each 16 x 16 product in one clk_div2 stage, the stage arrives at 1,636 ps at SS (placed alone, ideal
+       clocks), beyond the 1,617 ps that the 1.2 GHz grade leaves.
+     - serious
+     - Each product is split into a 16 x 9 and a 16 x 8 partial product in a stage of its own, and the sum, rounding and
+       saturation take the next stage.
+     - sign-off timing of both levels
+   * - LA-8
+     - c = 2A - D lies in (-0.5, 1.5], but the plan gave the filter's range as -0.5 <= c < 1.5.
+     - minor
+     - The specification gives (-0.5, 1.5]. The coefficients at 1.5 mirror those at -0.5.
+     - none needed
+   * - LA-9
+     - The interface's section Windows still defined reference sample i as the dac_out register, and the crossing table
+       did not list the value before it.
+     - minor
+     - Both are corrected.
+     - none needed
+
+Checked and found sound: the c = 0.5 coefficients; the Q2.14 range over every c (-4,090 to 16,501) and the DC gain
+(within -75 dB); the 35-bit sum for any register values; the filter's error on the test signal (-75 to -78 dB); the
+1/64-sample sensitivity (10.7 dB of fit residual and 8.7 dB of normalized error over ten windows); the search's
+accuracy (within 0.002 clk_root samples at delays of 15.5 to 17.3, with and without predistortion), the signs of D and
+c, and a move of the FIFO latency by one sample, which leaves c valid; the delay line, whose four pairs hold the eight
+values of sample i after edge E0 + 3 + i; and the reset values.

@@ -123,6 +123,11 @@ release 1.4's flush point, which are read only after a synchronized pointer or t
 should therefore treat clk_obs as unrelated to the other clocks. clk_obs is timed at its nominal rate and must not run faster. clk_scan is used only in
 mode ``shift``, and in mode ``func`` the clock multiplexers ignore it.
 
+From release 1.4 with the alignment filter, clk_obs must also stay within 2 ppm of half the clk_root frequency, because
+firmware aligns the observation to the reference to about 1/200 of a clk_root sample and a capture spans 1,024 clk_root
+samples (specification, section Loop alignment). The FIFO itself works at any offset up to 1,000 ppm, but beyond 2 ppm
+the predistortion loses its accuracy.
+
 Resets
 ------
 

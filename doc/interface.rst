@@ -122,6 +122,7 @@ read of a write-only register (COMMAND) or the table window        see below    
 COMMAND bit not allowed, or more than one bit set (see COMMAND)    SLVERR       none for any bit of that write
 REF_WINDOW or OBS_WINDOW read while capture_busy, rows_busy or     SLVERR       none
 CONTROL.capture_reset is set
+ALIGN_FILTER0 to ALIGN_FILTER3 write while capture_busy            SLVERR       none
 TABLE_WINDOW write (gain or slope) to a tap at or above TAPS       SLVERR       none
 TABLE_WINDOW slope write while engine_refill or swap_pending       SLVERR       none; the staged gain word is kept
 COMMAND.table_swap while engine_refill or swap_pending             SLVERR       none
@@ -149,6 +150,10 @@ Offset          Name             Access   Reset       Contents
 0x0024          FIT_ROWS         RW       128         [9:0] rows absorbed per fit
 0x0028          FORGET_K         RW       8           [3:0] forgetting factor 1 - 2^-FORGET_K
 0x002C          ROWS_TAKEN       RO       0x0         [15:0] rows absorbed since the engine's reset
+0x0030          ALIGN_FILTER0    RW       0x0         alignment filter taps 0 and 1
+0x0034          ALIGN_FILTER1    RW       0x0         alignment filter taps 2 and 3
+0x0038          ALIGN_FILTER2    RW       0x4000      alignment filter taps 4 and 5
+0x003C          ALIGN_FILTER3    RW       0x0         alignment filter taps 6 and 7
 0x1000-0x17FC   REF_WINDOW       RO                   reference buffer, sample (offset - 0x1000) / 4
 0x1800-0x1FFC   OBS_WINDOW       RO                   observation buffer, sample (offset - 0x1800) / 4
 0x2000-0x23FC   TABLE_WINDOW     WO                   idle half of the gain tables
@@ -158,7 +163,10 @@ Offset          Name             Access   Reset       Contents
 Unused bits of a register read as 0 and ignore writes. All reset values are those after rst_n.
 
 LOOP_DELAY is taken at capture_start, and ALIGN_OFFSET and ROW_COUNT at rows_start. A later write acts on the next
-capture or row pass.
+capture or row pass. The alignment filter is used on every reference sample of a capture, so ALIGN_FILTER0 to
+ALIGN_FILTER3 refuse writes while a capture runs. ALIGN_FILTERk holds tap 2k in bits [15:0] and tap 2k + 1 in bits
+[31:16], each a signed Q2.14 coefficient (0x4000 is 1.0). The specification's section Loop alignment gives the filter
+and the firmware that sets it.
 
 CONTROL
 ~~~~~~~
@@ -251,9 +259,10 @@ Windows
 ~~~~~~~
 
 The reference and observation windows read one 16 + 16-bit sample per address as {Q[15:0], I[15:0]}. Reference sample i
-is the dac_out data register at the (i + 1)-th clk_div2 edge after the capture_start edge. The buffer thus holds one
-in two transmitted samples. The capture_start edge is the second clk_div2 edge after the edge that accepts the COMMAND
-write. Observation sample k is the (k + LOOP_DELAY - 8)-th word popped from the FIFO after the flush. Between
+is the alignment filter's output around the dac_out data register at the (i + 1)-th clk_div2 edge after the
+capture_start edge (specification, section Alignment filter), and with the reset coefficients it is that register's
+value. The buffer thus holds one in two transmitted samples. The capture_start edge is the second clk_div2 edge after
+the edge that accepts the COMMAND write. Observation sample k is the (k + LOOP_DELAY - 8)-th word popped from the FIFO after the flush. Between
 captures both windows are readable, until rows_start. The buffers keep their contents through all resets, and only a
 capture overwrites them.
 

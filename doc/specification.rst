@@ -85,15 +85,83 @@ Loop alignment
 ~~~~~~~~~~~~~~
 
 The capture unit records the dac_out data register (not tx_in), and the reference therefore includes the 13-cycle forward
-latency. Both buffers are decimated by two and hold 512 samples each. The delay from the DAC through the power amplifier,
-the observation receiver and the observation FIFO is removed in two steps. LOOP_DELAY sets, in decimated samples, where the
-observation write starts relative to the reference write, and the observation write starts eight samples early so that
-the FIFO latency, which moves by one sample with the phase of clk_obs, stays inside the window. Firmware then
-cross-correlates the two buffers through the read windows and writes ALIGN_OFFSET (0 to 31, nominally 8), which picks the
-aligned observation sample for each reference sample when rows are generated. A row for reference index i uses the
-observation samples at i + ALIGN_OFFSET - m for tap m, and rows exist only where i + ALIGN_OFFSET is below 512. Rows start
-only on COMMAND.rows_start, which firmware writes after the offset. A row cannot be built with the previous capture's
-offset.
+latency. The observation receiver samples the amplifier output on clk_obs, which is not locked to clk_root, so an
+observation sample can fall anywhere between two dac_out samples, and the fraction moves with the phase of clk_obs. The
+fit needs the reference at the instant of each observation sample. Any remaining delay is absorbed into the coefficients,
+and the actuator then applies it to the transmitted signal. In the float reference (model/loop.py) an error of 1/64 of
+a clk_root sample costs about 8 dB of the corrected error, so the alignment is held to about 1/200 of a sample.
+
+The delay from the DAC through the power amplifier, the observation receiver and the observation FIFO is removed in
+three steps. LOOP_DELAY sets, in decimated samples, where the observation write starts relative to the reference write,
+and the observation write starts eight samples early so that the FIFO latency, which moves by one sample with the phase
+of clk_obs, stays inside the window. The alignment filter takes the reference at any instant within two clk_root samples
+of the decimation phase, so firmware can move it by the fraction of the delay. ALIGN_OFFSET (0 to 31, nominally 8)
+then picks the aligned observation sample for each reference sample when rows are generated. A row for reference
+index i uses the observation samples at i + ALIGN_OFFSET - m for tap m, and rows exist only where i + ALIGN_OFFSET is
+below 512. Rows start only on COMMAND.rows_start, which firmware writes after the offset. A row cannot be built with the
+previous capture's offset.
+
+Alignment filter
+^^^^^^^^^^^^^^^^
+
+Reference sample i of a capture is an eight-tap FIR filter over the dac_out samples around clk_root edge m(i) = n0 +
+2i + 1, where n0 is the clk_root edge of the capture's command edge. With v(n) the dac_out value loaded at clk_root edge
+n and h(j) the coefficients in ALIGN_FILTER0 to ALIGN_FILTER3 (signed, Q2.14), each part is
+
+.. code-block:: none
+
+   r(i) = sat16((sum over j = 0 .. 7 of h(j) v(m(i) + 4 - j) + 2^13) >>> 14)
+
+The reset values give h(4) = 1 and zero for the other taps, so r(i) = v(m(i)), the plain decimated dac_out. To take the
+reference at instant m(i) + c, with c in clk_root samples and -0.5 < c <= 1.5, firmware loads the least-squares
+interpolator for the band of +-0.2 of the clk_root rate, rounded to Q2.14:
+
+.. code-block:: none
+
+   h = R^-1 g(c),   R(j, k) = sinc(0.4 (p(j) - p(k))),   g(j) = sinc(0.4 (p(j) - c)),   p(j) = 4 - j
+
+where sinc(x) = sin(pi x) / (pi x). R depends only on the tap positions, but its condition number is 2.3e6, so the
+solution must be computed in double precision (in single precision the coefficients are off by up to 924 LSB). For
+c = 0.5 the coefficients are -77, 542, -2198, 9925, 9925, -2198, 542 and -77 (h(0) to h(7), in units of 2^-14). Over
+the whole range of c they lie between -4,090 and 16,501, and their sum of magnitudes is at most 1.69, so a full-scale
+input of alternating sign can saturate r(i). On the test signal the filter's error is below -73 dB.
+
+ALIGN_FILTER0 to ALIGN_FILTER3 are refused (SLVERR) while a capture runs, so every sample of a capture uses the same
+coefficients.
+
+Firmware alignment
+^^^^^^^^^^^^^^^^^^
+
+Firmware measures the delay on each capture's windows and sets the filter and ALIGN_OFFSET from it:
+
+1. Capture and read both windows. Find the whole lag L (0 to 31) that maximizes the magnitude of the cross-correlation
+   of the observation window against the reference window.
+2. Find the lag to a fraction. For a candidate lag t in decimated samples, interpolate the reference window to
+   r(k - t) with the same least-squares formula at the decimated rate (16 taps at positions -7 to 8 around the sample,
+   band +-0.36 of the decimated rate, in floating point), fit the observation samples 40 to 469 as a linear
+   combination of the interpolated reference at lags 0, 1 and 2, and take the residual. The lag t is the one with the
+   least residual, searched from L - 0.75 to L + 0.75 in steps of 0.05 and refined to 0.001 by golden-section search.
+   A plain cross-correlation peak is not enough, because the amplifier's own memory moves it by 0.03 to 0.05 of a
+   clk_root sample.
+3. With c_old the filter's instant during that capture, the loop delay is D = 2t - c_old clk_root samples. Set
+   A = floor((D + 1.5) / 2) and c = 2A - D, write the filter for c, and capture again. If A falls outside 2 to 29,
+   move LOOP_DELAY by A - 8 first, so the lag returns to about 8 and the search stays inside the window.
+4. Run steps 1 and 2 on the new capture. Step 1 gives the whole lag, which can differ from A by one because the FIFO
+   latency moves between captures. If the fraction 2t - 2L is within 0.005 clk_root samples of 0, write L to
+   ALIGN_OFFSET and start the rows. Otherwise go back to step 3 with this capture.
+
+Firmware checks every capture that feeds rows this way, so the rows are always formed from a capture whose own windows
+confirm the alignment.
+
+The alignment assumes that the fraction does not move within a capture. A capture spans 1,024 clk_root samples, so a
+frequency offset of clk_obs against half the clk_root rate moves the fraction by 0.001 samples per ppm within it. clk_obs
+must therefore run within 2 ppm of half the clk_root frequency. Its phase must still not be locked to clk_root (integration
+notes, section Observation FIFO synchronizers), and a small offset makes the phase sweep as that section requires.
+
+The filter is exact only for the band of +-0.2 of the clk_root rate. After a fit, the predistorted dac_out has some
+power beyond it, and the filter's error against the true instant rises to about the error of a 0.005-sample
+misalignment. The Convergence figures are for the first fit from a cold start, where the reference is the band-limited
+test signal.
 
 Coefficient engine rate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,8 +203,14 @@ x(n-2)       0.04 - 0.03j     -0.02 + 0.01j    0.005
 x(n-4)       -0.015 + 0.01j   0.008 - 0.004j   0
 ============ ================ ================ ================
 
-The test signal is band-limited complex noise, scaled to an RMS level of 0.27 of full scale and then clipped at an
-amplitude of 0.8.
+The test signal is complex noise with a flat spectrum over +-0.15 of the clk_root rate (0.3 of it in all), scaled to
+an RMS level of 0.27 of full scale and then clipped at an amplitude of 0.8.
+
+The three figures must hold at every loop delay, whole or fractional, and at every phase of clk_obs. The observation
+receiver is modelled as taking, at each clk_obs edge, the amplifier output at the edge time less the receiver latency,
+interpolated between the clk_root samples as a band-limited signal. The testbench runs the loop after the firmware
+alignment above at loop delays of an even and an odd number of clk_root samples and at fractions of a sample between
+them, and the float reference runs the same delays.
 
 Units
 -----
@@ -200,7 +274,8 @@ Crossings
 ====================== ============================================== ===============================================
 Crossing               Signals                                        Timing
 ====================== ============================================== ===============================================
-clk_root to clk_div2   reference sample, tables_valid, bank           one clk_root period
+clk_root to clk_div2   reference samples (dac_out and the value       one clk_root period
+                       before it), tables_valid, bank
 clk_div4 to clk_root   swap_request (toggle)                          one clk_root period
 clk_root to clk_div4   swap_ack (toggle)                              one clk_root period
 clk_div2 to clk_div4   rows, settings, host requests (toggle)         two clk_root periods, counted on shared edges
