@@ -1,13 +1,15 @@
 # Release 1.4: the corrected observation FIFO flush and engine reset, laid out again at 1.0625 GHz,
 # included from the Makefile
 #
-# The RTL and bench changes are patches in eco/release_1_4/, applied to release 1.1's patched copy.
+# The RTL and bench changes are patches in eco/release_1_4/, applied to release 1.1's patched copy,
+# and the loop alignment filter's patches in eco/loop_align/ after them.
 # The layout is built from RTL by the grade's machinery (flow/grade_1200.mk and the grade's checks
 # and hand-off) with GRADE_LEVEL=release_1_4: the same targets, at the 1.0625 GHz constraints, in
 # build/release_1_4 and variants release_1_4 and release_1_4_eco. Each r14-NAME target runs
 # grade-NAME in a make of its own at that level.
 
 R14_DIR = $(FLOW_ROOT)/eco/release_1_4
+ALIGN_DIR = $(FLOW_ROOT)/eco/loop_align
 R14_BUILD = $(BUILD)/release_1_4
 R14_SRC = $(R14_BUILD)/src
 R14_ECO_VARIANT = release_1_4_eco
@@ -22,6 +24,7 @@ r14-src: swap-src
 	cp -r $(SWAP_SRC) $(R14_SRC).new
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/rtl.patch
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/bench.patch
+	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(ALIGN_DIR)/rtl.patch
 	mkdir -p $(R14_SRC)
 	rsync -rc --delete $(R14_SRC).new/ $(R14_SRC)/
 	rm -rf $(R14_SRC).new
