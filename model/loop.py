@@ -164,7 +164,142 @@ def run(taps=3, length=4096, fit_rows=128, forget_k=8, first=1024, seed=1, rms=0
     }
 
 
+FILTER_POSITIONS = 4 - np.arange(8)
+FILTER_BAND = 0.2
+SEARCH_POSITIONS = np.arange(-7, 9)
+SEARCH_BAND = 0.36
+
+
+def interpolator(positions, instant, band):
+    """Least-squares interpolator over +-band: taps at positions (samples) for the value at instant."""
+    matrix = np.sinc(2 * band * (positions[:, None] - positions[None, :]))
+    return np.linalg.solve(matrix, np.sinc(2 * band * (positions - instant)))
+
+
+def alignment_filter(instant):
+    """ALIGN_FILTER taps h(0) .. h(7), Q2.14 integers, for the reference at m(i) + instant."""
+    taps = interpolator(FILTER_POSITIONS, instant, FILTER_BAND)
+    return [int(v) for v in np.clip(np.floor(taps * 16384 + 0.5), -32768, 32767)]
+
+
+def filtered_reference(dac, coefficients):
+    """Reference samples r(i) from Q1.15 dac_out integers, taken at even indices m(i) = 2i (bit-exact filter)."""
+    result = []
+    for part in (np.round(dac.real).astype(np.int64), np.round(dac.imag).astype(np.int64)):
+        padded = np.concatenate([np.zeros(8, dtype=np.int64), part, np.zeros(8, dtype=np.int64)])
+        total = np.zeros(len(part), dtype=np.int64)
+        for h, position in zip(coefficients, FILTER_POSITIONS):
+            total += h * padded[8 + position : 8 + position + len(part)]
+        result.append(np.clip((total + 8192) >> 14, -32768, 32767))
+    return (result[0] + 1j * result[1])[0::2]
+
+
+def band_limited_delay(signal, delay):
+    """The signal late by delay samples, as an ideally band-limited (circular) delay."""
+    frequency = np.fft.fftfreq(len(signal))
+    return np.fft.ifft(np.fft.fft(signal) * np.exp(-2j * np.pi * frequency * delay))
+
+
+def lag_residual(reference, observation, lag, first=40, last=470):
+    """Residual of the observation fitted by the reference interpolated to k - lag at lags 0, 1 and 2."""
+    whole = int(np.floor(lag))
+    taps = interpolator(SEARCH_POSITIONS, whole - lag, SEARCH_BAND)
+    interpolated = np.zeros(len(reference), dtype=complex)
+    for h, position in zip(taps, SEARCH_POSITIONS):
+        interpolated += h * np.roll(reference, whole - position)
+    matrix = np.column_stack([interpolated[first - m : last - m] for m in range(3)])
+    target = observation[first:last]
+    solution, *_ = np.linalg.lstsq(matrix, target, rcond=None)
+    return np.sum(np.abs(target - matrix @ solution) ** 2) / np.sum(np.abs(target) ** 2)
+
+
+def find_lag(reference, observation):
+    """Firmware step 2: the lag in decimated samples to a fraction, from whole-lag cross-correlation."""
+    whole = find_offset(reference, observation)
+    grid = whole + np.arange(-0.75, 0.7501, 0.05)
+    best = grid[int(np.argmin([lag_residual(reference, observation, t) for t in grid]))]
+    low, high = best - 0.05, best + 0.05
+    golden = (np.sqrt(5.0) - 1.0) / 2.0
+    while high - low > 0.001:
+        left = high - golden * (high - low)
+        right = low + golden * (high - low)
+        if lag_residual(reference, observation, left) < lag_residual(reference, observation, right):
+            high = right
+        else:
+            low = left
+    return (low + high) / 2.0
+
+
+def run_aligned(taps=3, loop_delay=18.0, align=True, length=4096, fit_rows=150, forget_k=15, seed=1, rms=0.27,
+                clip=0.8, start=512):
+    """One loop iteration from a cold start with the observation late by loop_delay clk_root samples.
+
+    The receiver takes the amplifier output at every other clk_root instant less the loop delay, band-limited.
+    With align, firmware measures the delay on a first capture and sets the alignment filter and the offset for a
+    second one, as the specification's section Firmware alignment gives; without, the reference is the plain
+    decimated dac_out and only the whole lag is found.
+    """
+    i, q = modulated_signal(length, seed, rms, clip)
+    dac = i + 1j * q
+    before = pa.pa(dac / 32768.0)
+    obs_i, obs_q = pa.to_observation(band_limited_delay(before, loop_delay)[0::2])
+    obs = (np.clip(np.floor((obs_i + 128) / 256.0), -32768, 32767)
+           + 1j * np.clip(np.floor((obs_q + 128) / 256.0), -32768, 32767))
+    window = slice(start // 2, start // 2 + 512)
+
+    reset = alignment_filter(0.0)
+    reference = filtered_reference(dac, reset)
+    measured = None
+    instant = 0.0
+    if align:
+        lag = find_lag(reference[window], obs[window])
+        measured = 2.0 * lag
+        offset = int(np.floor((measured + 1.5) / 2.0))
+        instant = 2.0 * offset - measured
+        reference = filtered_reference(dac, alignment_filter(instant))
+    offset = find_offset(reference[window], obs[window])
+    first = start // 2
+    matrix = rows(obs, taps, first, fit_rows, offset)
+    desired = reference[first : first + fit_rows] / 32768.0
+    coefficients = fit(matrix, desired, forget_k)
+    residual = desired - matrix @ coefficients
+    uncorrected = desired - matrix[:, 0]
+
+    words = tables(coefficients, taps)
+    after = pa.pa(actuator_float(dac / 32768.0, words, taps))
+    settled = slice(64, length - 64)
+    x = dac / 32768.0
+    return {
+        "fit_residual_db": 10.0 * np.log10(np.sum(np.abs(residual) ** 2) / np.sum(np.abs(desired) ** 2)),
+        "uncorrected_db": 10.0 * np.log10(np.sum(np.abs(uncorrected) ** 2) / np.sum(np.abs(desired) ** 2)),
+        "nmse_before_db": nmse_db(before[settled], x[settled]),
+        "nmse_after_db": nmse_db(after[settled], x[settled]),
+        "measured_delay": measured,
+        "instant": instant,
+        "offset": offset,
+    }
+
+
+def alignment_table(delays=(18.0, 19.0, 18.125, 18.25, 18.5, 18.37, 19.75), seeds=(1, 2, 3)):
+    """Normalized error after the swap at each loop delay, without and with the alignment filter."""
+    for taps in (3, 4):
+        for delay in delays:
+            for seed in seeds:
+                plain = run_aligned(taps, delay, align=False, seed=seed)
+                aligned = run_aligned(taps, delay, align=True, seed=seed)
+                print(f"TAPS {taps} delay {delay:7.3f} seed {seed}: before {plain['nmse_before_db']:6.1f} dB, "
+                      f"after {plain['nmse_after_db']:6.1f} dB unaligned, {aligned['nmse_after_db']:6.1f} dB aligned "
+                      f"(measured {aligned['measured_delay']:.4f}, filter at {aligned['instant']:+.4f}, "
+                      f"offset {aligned['offset']}; fit residual {aligned['fit_residual_db']:.1f} dB against "
+                      f"{aligned['uncorrected_db']:.1f} dB uncorrected)")
+
+
 if __name__ == "__main__":
+    import sys
+
+    if sys.argv[1:] == ["alignment"]:
+        alignment_table()
+        sys.exit(0)
     for taps in (3, 4):
         result = run(taps=taps)
         print(f"TAPS {taps}: NMSE before {result['nmse_before_db']:.1f} dB, after {result['nmse_after_db']:.1f} dB, "
