@@ -138,11 +138,12 @@ Firmware measures the delay on each capture's windows and sets the filter and AL
    of the observation window against the reference window.
 2. Find the lag to a fraction. For a candidate lag t in decimated samples, interpolate the reference window to
    r(k - t) with the same least-squares formula at the decimated rate (16 taps at positions -7 to 8 around the sample,
-   band +-0.36 of the decimated rate, in floating point), fit the observation samples 40 to 469 as a linear
-   combination of the interpolated reference at lags 0, 1 and 2, and take the residual. The lag t is the one with the
-   least residual, searched from L - 0.75 to L + 0.75 in steps of 0.05 and refined to 0.001 by golden-section search.
-   A plain cross-correlation peak is not enough, because the amplifier's own memory moves it by 0.03 to 0.05 of a
-   clk_root sample.
+   band +-0.36 of the decimated rate, in double precision), fit the observation samples 40 to 469 as a linear
+   combination of the interpolated reference r and of r |r|^2, each at lags 0, 1 and 2 (six complex unknowns), and
+   take the residual. The lag t is the one with the least residual, searched from L - 0.75 to L + 0.75 in steps of
+   0.05 and refined to 0.001 by golden-section search. A plain cross-correlation peak is not enough, because the
+   amplifier's own memory moves it by 0.03 to 0.05 of a clk_root sample, and a fit without the cubic terms is pulled
+   by up to 0.011 samples by the amplifier's compression.
 3. With c_old the filter's instant during that capture, the loop delay is D = 2t - c_old clk_root samples. Set
    A = floor((D + 1.5) / 2) and c = 2A - D, write the filter for c, and capture again. If A falls outside 2 to 29,
    move LOOP_DELAY by A - 8 first, so the lag returns to about 8 and the search stays inside the window.

@@ -201,13 +201,14 @@ def band_limited_delay(signal, delay):
 
 
 def lag_residual(reference, observation, lag, first=40, last=470):
-    """Residual of the observation fitted by the reference interpolated to k - lag at lags 0, 1 and 2."""
+    """Residual of the observation fitted by r and r |r|^2 of the reference interpolated to k - lag, at lags 0, 1, 2."""
     whole = int(np.floor(lag))
     taps = interpolator(SEARCH_POSITIONS, whole - lag, SEARCH_BAND)
     interpolated = np.zeros(len(reference), dtype=complex)
     for h, position in zip(taps, SEARCH_POSITIONS):
         interpolated += h * np.roll(reference, whole - position)
-    matrix = np.column_stack([interpolated[first - m : last - m] for m in range(3)])
+    delayed = [interpolated[first - m : last - m] for m in range(3)]
+    matrix = np.column_stack(delayed + [d * np.abs(d) ** 2 for d in delayed])
     target = observation[first:last]
     solution, *_ = np.linalg.lstsq(matrix, target, rcond=None)
     return np.sum(np.abs(target - matrix @ solution) ** 2) / np.sum(np.abs(target) ** 2)
