@@ -34,9 +34,10 @@ unit:
 	$(MAKE) -C tests/unit/control run BUILD=$(BUILD)/unit/control
 	BUILD_DIR=$(BUILD)/unit/engine sh tests/unit/engine/run.sh
 
-# Unit benches of the capture unit and the FIFO margin on release 1.4's patched copy
+# Unit benches of the capture unit, with the alignment filter's cases, and the FIFO margin on release
+# 1.4's patched copy
 r14-unit: r14-src
-	$(MAKE) -C tests/unit/capture run margin margin-bad ROOT=$(BUILD)/release_1_4/src BUILD=$(BUILD)/unit/release_1_4
+	$(MAKE) -C $(BUILD)/release_1_4/src/tests/unit/capture run margin margin-bad ROOT=$(BUILD)/release_1_4/src 	  BUILD=$(BUILD)/unit/release_1_4
 .PHONY: r14-unit
 
 # Top-level bench on the RTL

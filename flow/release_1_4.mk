@@ -17,7 +17,8 @@ R14_ECO_VARIANT = release_1_4_eco
 .PHONY: r14-src
 
 # Release 1.1's patched copy (RTL and bench) with release 1.4's patches, written to a scratch folder
-# first and synchronized by content, so that files that did not change keep their dates
+# first and synchronized by content, so that files that did not change keep their dates. The capture
+# unit's bench and the models are copied in too, since the alignment filter's unit bench is a patch.
 r14-src: swap-src
 	rm -rf $(R14_SRC).new
 	mkdir -p $(R14_BUILD)
@@ -25,6 +26,10 @@ r14-src: swap-src
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/rtl.patch
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/bench.patch
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(ALIGN_DIR)/rtl.patch
+	mkdir -p $(R14_SRC).new/tests/unit
+	cp -r $(FLOW_ROOT)/tests/unit/capture $(R14_SRC).new/tests/unit/capture
+	cp -r $(FLOW_ROOT)/model $(R14_SRC).new/model
+	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(ALIGN_DIR)/unit.patch
 	mkdir -p $(R14_SRC)
 	rsync -rc --delete $(R14_SRC).new/ $(R14_SRC)/
 	rm -rf $(R14_SRC).new

@@ -1,8 +1,15 @@
-"""Bit-accurate model of the capture unit: buffers, observation rounding, basis terms and rows."""
+"""Bit-accurate model of the capture unit: buffers, alignment filter, observation rounding, basis terms and rows."""
+
+import math
 
 BUFFER_SAMPLES = 512
 ROW_ELEMENTS = 15
 DESIRED = 14
+FILTER_TAPS = 8
+FILTER_CENTRE = 4
+FILTER_SHIFT = 14
+FILTER_BAND = 0.4
+RESET_FILTER = (0, 0, 0, 0, 1 << FILTER_SHIFT, 0, 0, 0)
 
 
 def signed(value, bits):
@@ -49,16 +56,70 @@ def round_observation(word48):
     return pack(saturate16(round_shift(i24, 8)), saturate16(round_shift(q24, 8)))
 
 
+# Alignment filter
+
+def sinc(x):
+    return 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
+
+
+def solve(matrix, vector):
+    """Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    rows = [list(matrix[r]) + [vector[r]] for r in range(size)]
+    for k in range(size):
+        pivot = max(range(k, size), key=lambda r: abs(rows[r][k]))
+        rows[k], rows[pivot] = rows[pivot], rows[k]
+        for r in range(k + 1, size):
+            factor = rows[r][k] / rows[k][k]
+            for col in range(k, size + 1):
+                rows[r][col] -= factor * rows[k][col]
+    result = [0.0] * size
+    for k in reversed(range(size)):
+        total = rows[k][size] - sum(rows[k][col] * result[col] for col in range(k + 1, size))
+        result[k] = total / rows[k][k]
+    return result
+
+
+def alignment_coefficients(instant):
+    """Q2.14 taps h(0) .. h(7) that take the reference at clk_root edge m(i) + instant.
+
+    Least-squares interpolator for the band of +-0.2 of the clk_root rate, tap j at position 4 - j.
+    """
+    positions = [FILTER_CENTRE - j for j in range(FILTER_TAPS)]
+    matrix = [[sinc(FILTER_BAND * (p - q)) for q in positions] for p in positions]
+    target = [sinc(FILTER_BAND * (p - instant)) for p in positions]
+    scale = 1 << FILTER_SHIFT
+    return [max(-32768, min(32767, math.floor(h * scale + 0.5))) for h in solve(matrix, target)]
+
+
+def filter_registers(coefficients):
+    """ALIGN_FILTER0 .. ALIGN_FILTER3, tap 2k in bits [15:0] and tap 2k + 1 in bits [31:16] of word k."""
+    return [((coefficients[2 * k + 1] & 0xFFFF) << 16) | (coefficients[2 * k] & 0xFFFF)
+            for k in range(FILTER_TAPS // 2)]
+
+
+def filter_part(coefficients, values):
+    total = sum(h * v for h, v in zip(coefficients, values))
+    return saturate16(round_shift(total, FILTER_SHIFT))
+
+
 # Buffers
 
-def reference_buffer(reference_stream, command_index):
+def reference_buffer(reference_stream, command_index, coefficients=RESET_FILTER):
     """reference_stream[n] is the ref_data value held in the clk_root cycle after edge n.
 
-    Sample i is taken at the (i + 1)-th clk_div2 edge after the command edge, which is the
-    clk_root edge command_index + 2 (i + 1), and sees the value loaded one clk_root edge earlier.
+    Sample i is the filter output around m = command_index + 2 i + 1, the value loaded one clk_root
+    edge before the (i + 1)-th clk_div2 edge after the command edge. Tap j takes the value of
+    edge m + 4 - j, so the reset coefficients give the value of edge m itself.
     """
-    return [reference_stream[command_index + 2 * (i + 1) - 1] & 0xFFFFFFFF
-            for i in range(BUFFER_SAMPLES)]
+    samples = []
+    for i in range(BUFFER_SAMPLES):
+        centre = command_index + 2 * i + 1
+        window = [unpack(reference_stream[centre + FILTER_CENTRE - j]) for j in range(FILTER_TAPS)]
+        i_part = filter_part(coefficients, [value[0] for value in window])
+        q_part = filter_part(coefficients, [value[1] for value in window])
+        samples.append(pack(i_part, q_part))
+    return samples
 
 
 def observation_buffer(popped_words, loop_delay):
@@ -143,3 +204,4 @@ if __name__ == "__main__":
     sample = pack(16384, 8192)
     print("P_d x 2^15:", legendre(16384, 8192, 4))
     print("terms (I, Q):", [unpack(term) for term in basis_terms(sample, 4)])
+    print("alignment filter at 0.5:", alignment_coefficients(0.5))
