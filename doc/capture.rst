@@ -342,8 +342,20 @@ window and compares them, and every row, bit for bit with the model.
    * - taps4
      - TAPS 4, LOOP_DELAY 20, ALIGN_OFFSET 31, all rows, -100 ppm
      - buffers, 478 rows
+   * - align_half
+     - alignment filter for c = 0.5, +100 ppm, full-scale stretches in the reference stream
+     - reference buffer bit for bit, all rows
+   * - align_late
+     - filter for c = 1.37 (taps not symmetric, so a reversed tap order fails), command edge 402, LOOP_DELAY 12,
+       ALIGN_OFFSET 5, -100 ppm
+     - reference buffer bit for bit, 505 rows
+   * - align_saturate
+     - every tap at -32768 on full-scale stretches, sums up to 2^33
+     - saturation of both parts, 35-bit sum
 
-All six cases pass in about 13 s including both builds. The gated and continuous cases also
+The alignment filter's three cases run on release 1.4's source copy, where ``make r14-unit`` applies the bench's patch
+and generates the cases from ``model/capture.py``; the first six run on every level. All nine pass in about 22 s
+including both builds and the FIFO margin runs. The gated and continuous cases also
 pass at 12 clk_obs phases each at 0 and +-100 ppm (``+phase_ps=`` and ``+ppm=`` override the
 case).
 
