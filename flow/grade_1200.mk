@@ -74,6 +74,10 @@ endif
 # (both load ~last_slot at a row start), bit 0 of t_value and bit 15 of reciprocal are always 0.
 GRADE_HELD = ref_we last_slot t_value reciprocal
 
+# The alignment filter's twelve 16 x 16 multipliers in dpd_capture as Booth multipliers
+# (SARDOAL_SYNTH_BOOTH, flow/hooks/synth.tcl): about 17,500 cells in place of 23,700
+GRADE_BOOTH = dpd_capture
+
 GRADE_DIR = $(FLOW_ROOT)/grade_1200
 GRADE_BUILD = $(BUILD)/$(GRADE_LEVEL)
 GRADE_SRC = $(GRADE_BUILD)/src
@@ -95,7 +99,7 @@ GRADE_PIN_SOURCE = $(FLOW_RESULTS)/../swap_irq/6_final.odb
 # and does not read it (the trial's netlist was the same bit for bit at 833 and 941 ps).
 GRADE_MAKE = SARDOAL_GRADE=$(GRADE_SPEED) SARDOAL_PIN_TABLE=$(GRADE_DIR)/pins.tcl \
   SARDOAL_MACRO_REACH=$(GRADE_MACRO_REACH) SARDOAL_BALANCE_WITHIN='$(GRADE_BALANCE_WITHIN)' \
-  SARDOAL_SYNTH_HELD='$(GRADE_HELD_REGISTERS)' \
+  SARDOAL_SYNTH_HELD='$(GRADE_HELD_REGISTERS)' SARDOAL_SYNTH_BOOTH='$(GRADE_BOOTH)' \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(GRADE_WORK) \

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dpd_actuator.sv b/rtl/dpd_actuator.sv
---- a/rtl/dpd_actuator.sv	2026-12-26 02:32:56.997677910 +0000
-+++ b/rtl/dpd_actuator.sv	2026-12-26 02:32:57.003112107 +0000
+--- a/rtl/dpd_actuator.sv	2026-12-26 03:11:15.262794267 +0000
++++ b/rtl/dpd_actuator.sv	2026-12-26 03:11:15.268595481 +0000
 @@ -16,6 +16,7 @@
    output logic [31:0]          dac_out_data,
    output logic                 dac_out_valid,
@@ -20,13 +20,13 @@ diff -ruN a/rtl/dpd_actuator.sv b/rtl/dpd_actuator.sv
 +
  endmodule
 diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
---- a/rtl/dpd_capture.sv	2026-12-26 02:32:56.998910378 +0000
-+++ b/rtl/dpd_capture.sv	2026-12-26 02:32:57.004188392 +0000
+--- a/rtl/dpd_capture.sv	2026-12-26 03:11:15.264387861 +0000
++++ b/rtl/dpd_capture.sv	2026-12-26 03:11:15.269717552 +0000
 @@ -1,6 +1,7 @@
  // Capture of reference and observation samples, and feedback row generation for the engine.
 -// A capture writes 512 decimated reference samples and, after flushing the FIFO and waiting for
 -// three words, 512 rounded observation samples that start LOOP_DELAY - 8 pops in. A row pass
-+// A capture writes 512 decimated reference samples, each the alignment filter's output over eight
++// A capture writes 512 decimated reference samples, each the alignment filter's output over six
 +// dac_out samples, and, after flushing the FIFO and waiting for three words, 512 rounded
 +// observation samples that start LOOP_DELAY - 8 pops in. A row pass
  // then reads one observation and one reference sample per row, shifts the basis terms of the
@@ -39,7 +39,7 @@ diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
 +  input  logic [31:0]  ref_previous,
    input  logic [9:0]   loop_delay,
    input  logic [4:0]   align_offset,
-+  input  logic [127:0] align_filter,
++  input  logic [95:0]  align_filter,
    input  logic [9:0]   row_count,
    input  logic         capture_start,
    input  logic         rows_start,
@@ -94,36 +94,32 @@ diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
        if (ref_sampling)
          ref_index <= ref_index_next;
        if (obs_sampling)
-@@ -237,13 +254,54 @@
+@@ -237,13 +254,50 @@
      end
    end
  
 +  // Alignment filter
-+  // The delay line shifts at every edge of the unit's clock, the command edge included, so after
-+  // edge E0 + 3 + i it holds the eight dac_out values of reference sample i. Each product is split
-+  // into two 16 x 8 partial products, as in dpd_basis, to keep the multipliers inside a cycle.
-+  logic [63:0]        ref_line [4];
-+  logic signed [24:0] ref_partial_low [2][8];
-+  logic signed [23:0] ref_partial_high [2][8];
++  // The delay line takes two dac_out values at every edge of the unit's clock, the command edge
++  // included, so after edge E0 + 3 + i it holds v(m + 4) to v(m - 2) of reference sample i, and
++  // taps 0 to 5 read v(m + 3) to v(m - 2). The products take a stage of their own.
++  logic [31:0]        ref_line [7];
++  logic signed [31:0] ref_product [2][6];
 +  logic [31:0]        ref_filtered;
 +
 +  always_ff @(posedge clk) begin
-+    ref_line[0] <= {ref_data, ref_previous};
-+    for (int k = 1; k < 4; k++)
-+      ref_line[k] <= ref_line[k - 1];
++    ref_line[0] <= ref_data;
++    ref_line[1] <= ref_previous;
++    for (int k = 2; k < 7; k++)
++      ref_line[k] <= ref_line[k - 2];
 +  end
 +
-+  for (genvar j = 0; j < 8; j++) begin : g_filter_tap
++  for (genvar j = 0; j < 6; j++) begin : g_filter_tap
 +    logic signed [15:0] coefficient;
-+    logic [31:0]        sample;
 +    assign coefficient = align_filter[16 * j +: 16];
-+    assign sample = (j % 2 == 1) ? ref_line[j / 2][31:0] : ref_line[j / 2][63:32];
 +
 +    for (genvar p = 0; p < 2; p++) begin : g_part
-+      always_ff @(posedge clk) begin
-+        ref_partial_low[p][j] <= coefficient * $signed({1'b0, sample[16 * p +: 8]});
-+        ref_partial_high[p][j] <= coefficient * $signed(sample[16 * p + 8 +: 8]);
-+      end
++      always_ff @(posedge clk)
++        ref_product[p][j] <= coefficient * $signed(ref_line[j + 1][16 * p +: 16]);
 +    end
 +  end
 +
@@ -131,8 +127,8 @@ diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
 +    logic signed [34:0] sum;
 +    always_comb begin
 +      sum = 35'sd8192;
-+      for (int j = 0; j < 8; j++)
-+        sum += (35'(ref_partial_high[p][j]) <<< 8) + 35'(ref_partial_low[p][j]);
++      for (int j = 0; j < 6; j++)
++        sum += 35'(ref_product[p][j]);
 +    end
 +
 +    always_ff @(posedge clk)
@@ -152,89 +148,85 @@ diff -ruN a/rtl/dpd_capture.sv b/rtl/dpd_capture.sv
      if (obs_sampling) begin
        if (obs_index[0])
 diff -ruN a/rtl/dpd_regs.sv b/rtl/dpd_regs.sv
---- a/rtl/dpd_regs.sv	2026-12-26 02:32:56.998517022 +0000
-+++ b/rtl/dpd_regs.sv	2026-12-26 02:32:57.003829941 +0000
+--- a/rtl/dpd_regs.sv	2026-12-26 03:11:15.263899336 +0000
++++ b/rtl/dpd_regs.sv	2026-12-26 03:11:15.269290813 +0000
 @@ -41,6 +41,7 @@
    output logic        capture_reset_bit,
    output logic [9:0]  loop_delay,
    output logic [4:0]  align_offset,
-+  output logic [127:0] align_filter,
++  output logic [95:0] align_filter,
    output logic [9:0]  row_count,
    output logic [9:0]  fit_rows,
    output logic [3:0]  forget_k,
-@@ -97,6 +98,10 @@
+@@ -97,6 +98,9 @@
    localparam logic [3:0] REG_FIT_ROWS = 4'h9;
    localparam logic [3:0] REG_FORGET_K = 4'hA;
    localparam logic [3:0] REG_ROWS_TAKEN = 4'hB;
 +  localparam logic [3:0] REG_ALIGN_FILTER0 = 4'hC;
 +  localparam logic [3:0] REG_ALIGN_FILTER1 = 4'hD;
 +  localparam logic [3:0] REG_ALIGN_FILTER2 = 4'hE;
-+  localparam logic [3:0] REG_ALIGN_FILTER3 = 4'hF;
  
    typedef enum logic [3:0] {
      IDLE,
-@@ -190,7 +195,7 @@
+@@ -190,7 +194,7 @@
  
    // Address decode
    // Unaligned addresses decode as unmapped, so they get SLVERR.
 -  assign in_local = request_aligned & (request_addr[15:6] == 10'd0) & (request_addr[5:2] <= REG_ROWS_TAKEN);
-+  assign in_local = request_aligned & (request_addr[15:6] == 10'd0);
++  assign in_local = request_aligned & (request_addr[15:6] == 10'd0) & (request_addr[5:2] <= REG_ALIGN_FILTER2);
    assign in_ref_window = request_aligned & (request_addr[15:11] == 5'b00010);
    assign in_obs_window = request_aligned & (request_addr[15:11] == 5'b00011);
    assign in_table_window = request_aligned & (request_addr[15:10] == 6'b001000);
-@@ -271,6 +276,14 @@
+@@ -271,6 +275,13 @@
                REG_FORGET_K: begin
                  axi_bresp <= RESP_OKAY;
                end
 +              // The filter acts on every reference sample, so it must not change during a capture
 +              REG_ALIGN_FILTER0,
 +              REG_ALIGN_FILTER1,
-+              REG_ALIGN_FILTER2,
-+              REG_ALIGN_FILTER3: begin
++              REG_ALIGN_FILTER2: begin
 +                if (!capture_busy)
 +                  axi_bresp <= RESP_OKAY;
 +              end
                REG_COMMAND: begin
                  if (!command_single) begin
                    axi_bresp <= RESP_SLVERR;
-@@ -419,6 +432,7 @@
+@@ -419,6 +430,7 @@
        row_count <= 10'd256;
        fit_rows <= 10'd128;
        forget_k <= 4'd8;
-+      align_filter <= {16'd0, 16'd0, 16'd0, 16'h4000, 16'd0, 16'd0, 16'd0, 16'd0};
++      align_filter <= {16'd0, 16'd0, 16'h4000, 16'd0, 16'd0, 16'd0};
      end else if (local_write) begin
        case (local_index)
          REG_CONTROL: begin
-@@ -433,6 +447,10 @@
+@@ -433,6 +445,9 @@
          REG_ROW_COUNT: row_count <= request_data[9:0];
          REG_FIT_ROWS: fit_rows <= request_data[9:0];
          REG_FORGET_K: forget_k <= request_data[3:0];
 +        REG_ALIGN_FILTER0: if (!capture_busy) align_filter[31:0] <= request_data;
 +        REG_ALIGN_FILTER1: if (!capture_busy) align_filter[63:32] <= request_data;
 +        REG_ALIGN_FILTER2: if (!capture_busy) align_filter[95:64] <= request_data;
-+        REG_ALIGN_FILTER3: if (!capture_busy) align_filter[127:96] <= request_data;
          default: begin
          end
        endcase
-@@ -498,6 +516,10 @@
+@@ -498,6 +513,9 @@
        REG_FIT_ROWS: local_rdata = {22'd0, fit_rows};
        REG_FORGET_K: local_rdata = {28'd0, forget_k};
        REG_ROWS_TAKEN: local_rdata = {16'd0, rows_taken};
 +      REG_ALIGN_FILTER0: local_rdata = align_filter[31:0];
 +      REG_ALIGN_FILTER1: local_rdata = align_filter[63:32];
 +      REG_ALIGN_FILTER2: local_rdata = align_filter[95:64];
-+      REG_ALIGN_FILTER3: local_rdata = align_filter[127:96];
        default: local_rdata = 32'd0;
      endcase
    end
 diff -ruN a/rtl/sardoal_dpd.sv b/rtl/sardoal_dpd.sv
---- a/rtl/sardoal_dpd.sv	2026-12-26 02:32:56.998643559 +0000
-+++ b/rtl/sardoal_dpd.sv	2026-12-26 02:32:57.003948493 +0000
+--- a/rtl/sardoal_dpd.sv	2026-12-26 03:11:15.264038627 +0000
++++ b/rtl/sardoal_dpd.sv	2026-12-26 03:11:15.269399166 +0000
 @@ -73,12 +73,14 @@
    logic       capture_reset_bit;
    logic [9:0] loop_delay;
    logic [4:0] align_offset;
-+  logic [127:0] align_filter;
++  logic [95:0] align_filter;
    logic [9:0] row_count;
    logic [9:0] fit_rows;
    logic [3:0] forget_k;

@@ -12,6 +12,8 @@
 # with an equal register or replace by a constant. Their flip-flops are held under a type that the
 # optimizers do not know from just after elaboration until every merging pass has run, and are then
 # mapped like the rest. Left empty (the default), the script runs the stock sequence unchanged.
+# SARDOAL_SYNTH_BOOTH names modules whose multipliers are built as radix-4 Booth multipliers, which
+# take about a third less area than the default array; left empty, no multiplier changes.
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
@@ -43,6 +45,15 @@ if { [llength $held_registers] > 0 } {
     %ci1:+\[Q\] t:\$dff %i
   tee -o $::env(REPORTS_DIR)/synth_held.txt select -list @held_flops
   chtype -set \$__sardoal_held_dff @held_flops
+}
+
+# Booth multipliers in the named modules, each of which must hold one. Widths are reduced first,
+# since elaboration extends the operands to the width of the result.
+foreach module [env_var_or_empty SARDOAL_SYNTH_BOOTH] {
+  select -assert-min 1 "${module}\$*/t:\$mul"
+  wreduce "${module}\$*"
+  booth "${module}\$*/t:\$mul"
+  select -assert-none "${module}\$*/t:\$mul"
 }
 
 # Coarse synthesis with the hierarchy, then keep every module above the minimum size
