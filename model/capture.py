@@ -5,11 +5,11 @@ import math
 BUFFER_SAMPLES = 512
 ROW_ELEMENTS = 15
 DESIRED = 14
-FILTER_TAPS = 8
-FILTER_CENTRE = 4
+FILTER_TAPS = 6
+FILTER_CENTRE = 3
 FILTER_SHIFT = 14
 FILTER_BAND = 0.4
-RESET_FILTER = (0, 0, 0, 0, 1 << FILTER_SHIFT, 0, 0, 0)
+RESET_FILTER = (0, 0, 0, 1 << FILTER_SHIFT, 0, 0)
 
 
 def signed(value, bits):
@@ -81,9 +81,9 @@ def solve(matrix, vector):
 
 
 def alignment_coefficients(instant):
-    """Q2.14 taps h(0) .. h(7) that take the reference at clk_root edge m(i) + instant.
+    """Q2.14 taps h(0) .. h(5) that take the reference at clk_root edge m(i) + instant.
 
-    Least-squares interpolator for the band of +-0.2 of the clk_root rate, tap j at position 4 - j.
+    Least-squares interpolator for the band of +-0.2 of the clk_root rate, tap j at position 3 - j.
     """
     positions = [FILTER_CENTRE - j for j in range(FILTER_TAPS)]
     matrix = [[sinc(FILTER_BAND * (p - q)) for q in positions] for p in positions]
@@ -93,7 +93,7 @@ def alignment_coefficients(instant):
 
 
 def filter_registers(coefficients):
-    """ALIGN_FILTER0 .. ALIGN_FILTER3, tap 2k in bits [15:0] and tap 2k + 1 in bits [31:16] of word k."""
+    """ALIGN_FILTER0 .. ALIGN_FILTER2, tap 2k in bits [15:0] and tap 2k + 1 in bits [31:16] of word k."""
     return [((coefficients[2 * k + 1] & 0xFFFF) << 16) | (coefficients[2 * k] & 0xFFFF)
             for k in range(FILTER_TAPS // 2)]
 
@@ -110,7 +110,7 @@ def reference_buffer(reference_stream, command_index, coefficients=RESET_FILTER)
 
     Sample i is the filter output around m = command_index + 2 i + 1, the value loaded one clk_root
     edge before the (i + 1)-th clk_div2 edge after the command edge. Tap j takes the value of
-    edge m + 4 - j, so the reset coefficients give the value of edge m itself.
+    edge m + 3 - j, so the reset coefficients give the value of edge m itself.
     """
     samples = []
     for i in range(BUFFER_SAMPLES):

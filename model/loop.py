@@ -164,7 +164,7 @@ def run(taps=3, length=4096, fit_rows=128, forget_k=8, first=1024, seed=1, rms=0
     }
 
 
-FILTER_POSITIONS = 4 - np.arange(8)
+FILTER_POSITIONS = 3 - np.arange(6)
 FILTER_BAND = 0.2
 SEARCH_POSITIONS = np.arange(-7, 9)
 SEARCH_BAND = 0.36
@@ -177,7 +177,7 @@ def interpolator(positions, instant, band):
 
 
 def alignment_filter(instant):
-    """ALIGN_FILTER taps h(0) .. h(7), Q2.14 integers, for the reference at m(i) + instant."""
+    """ALIGN_FILTER taps h(0) .. h(5), Q2.14 integers, for the reference at m(i) + instant."""
     taps = interpolator(FILTER_POSITIONS, instant, FILTER_BAND)
     return [int(v) for v in np.clip(np.floor(taps * 16384 + 0.5), -32768, 32767)]
 
@@ -200,13 +200,19 @@ def band_limited_delay(signal, delay):
     return np.fft.ifft(np.fft.fft(signal) * np.exp(-2j * np.pi * frequency * delay))
 
 
-def lag_residual(reference, observation, lag, first=40, last=470):
-    """Residual of the observation fitted by r and r |r|^2 of the reference interpolated to k - lag, at lags 0, 1, 2."""
+def interpolate(reference, lag):
+    """The reference window at k - lag, by the 16-tap least-squares interpolator at the decimated rate."""
     whole = int(np.floor(lag))
     taps = interpolator(SEARCH_POSITIONS, whole - lag, SEARCH_BAND)
-    interpolated = np.zeros(len(reference), dtype=complex)
+    result = np.zeros(len(reference), dtype=complex)
     for h, position in zip(taps, SEARCH_POSITIONS):
-        interpolated += h * np.roll(reference, whole - position)
+        result += h * np.roll(reference, whole - position)
+    return result
+
+
+def lag_residual(reference, observation, lag, first=40, last=470):
+    """Residual of the observation fitted by r and r |r|^2 of the reference at k - lag, each at lags 0, 1 and 2."""
+    interpolated = interpolate(reference, lag)
     delayed = [interpolated[first - m : last - m] for m in range(3)]
     matrix = np.column_stack(delayed + [d * np.abs(d) ** 2 for d in delayed])
     target = observation[first:last]
@@ -214,12 +220,23 @@ def lag_residual(reference, observation, lag, first=40, last=470):
     return np.sum(np.abs(target - matrix @ solution) ** 2) / np.sum(np.abs(target) ** 2)
 
 
+def lag_correlation(reference, observation, lag, first=40, last=470):
+    """Normalized cross-correlation magnitude of the observation with the reference at k - lag."""
+    interpolated = interpolate(reference, lag)[first:last]
+    return np.abs(np.vdot(interpolated, observation[first:last])) / np.linalg.norm(interpolated)
+
+
 def find_lag(reference, observation):
-    """Firmware step 2: the lag in decimated samples to a fraction, from whole-lag cross-correlation."""
+    """Firmware step 2: the lag in decimated samples to a fraction.
+
+    The cross-correlation peak, interpolated on a grid of 0.05, lands within about 0.03 of the lag, since the
+    amplifier's memory pulls it. The residual then has its one minimum in the 0.1 around that, where golden-section
+    search finds it; further out, the fit's own lags make other minima.
+    """
     whole = find_offset(reference, observation)
     grid = whole + np.arange(-0.75, 0.7501, 0.05)
-    best = grid[int(np.argmin([lag_residual(reference, observation, t) for t in grid]))]
-    low, high = best - 0.05, best + 0.05
+    peak = grid[int(np.argmax([lag_correlation(reference, observation, t) for t in grid]))]
+    low, high = peak - 0.1, peak + 0.1
     golden = (np.sqrt(5.0) - 1.0) / 2.0
     while high - low > 0.001:
         left = high - golden * (high - low)

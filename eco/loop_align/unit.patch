@@ -31,7 +31,7 @@ diff -ruN a/tests/unit/capture/capture_tb.sv b/tests/unit/capture/capture_tb.sv
    string       case_name;
    string       case_dir;
 -  logic [31:0] case_config [13];
-+  logic [31:0] case_config [17];
++  logic [31:0] case_config [16];
    logic [31:0] reference_stream [REFERENCE_LENGTH];
 +  logic [31:0] filtered_reference [512];
    logic [47:0] observation_stream [OBSERVATION_LENGTH];
@@ -42,7 +42,7 @@ diff -ruN a/tests/unit/capture/capture_tb.sv b/tests/unit/capture/capture_tb.sv
    logic         div4_edge;
    logic [31:0]  ref_data = '0;
 +  logic [31:0]  ref_previous = '0;
-+  logic [127:0] align_filter = '0;
++  logic [95:0]  align_filter = '0;
    logic         capture_start = 1'b0;
    logic         rows_start = 1'b0;
    logic         fifo_flush;
@@ -75,7 +75,7 @@ diff -ruN a/tests/unit/capture/capture_tb.sv b/tests/unit/capture/capture_tb.sv
      command_edge = case_config[10];
      expect_good = case_config[11];
      row_total = case_config[12];
-+    align_filter = {case_config[16], case_config[15], case_config[14], case_config[13]};
++    align_filter = {case_config[15], case_config[14], case_config[13]};
      void'($value$plusargs("phase_ps=%d", phase_ps));
      void'($value$plusargs("ppm=%d", ppm));
      case_loaded = 1'b1;
@@ -134,8 +134,8 @@ diff -ruN a/tests/unit/capture/make_cases.py b/tests/unit/capture/make_cases.py
 +    ("align_saturate", 3, 8, 2, 64, GATED, 0, 900, 0, 0, 1, 400, True, SATURATING),
 +]
 +
-+# Full-scale stretches of dac_out go into the filtered cases, so that the filter sums reach both
-+# ends of the accumulator (+2^33 with every tap at -2)
++# Full-scale stretches of dac_out go into the filtered cases, so that the filter sums reach their
++# largest values of either sign (3 x 2^31 with every tap at -2)
 +FULL_SCALE = [
 +    (600, [0x80008000] * 16),
 +    (700, [0x7FFF7FFF] * 16),
