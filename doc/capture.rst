@@ -3,7 +3,7 @@ Capture and basis
 
 The capture unit (``dpd_capture``) records what the block sent and what the power amplifier
 returned, and turns the pair into feedback rows for the coefficient engine. A capture writes
-512 reference samples, each the output of an eight-tap alignment filter over the dac_out samples
+512 reference samples, each the output of a six-tap alignment filter over the dac_out samples
 around it, and 512 observation samples into two 256x64 buffers. After a good
 capture, a row pass reads both buffers back and hands one row of 14 basis terms plus the
 desired sample to the engine for each reference index. The unit runs on ``clk_div2_capture``
@@ -58,8 +58,8 @@ the clk_root cycle before. Observation samples are the FIFO words rounded to 16 
      - the filter's delay line takes ``ref_data`` and ``ref_previous``, the values loaded at
        clk_root edges n0 + 2k - 1 and n0 + 2k - 2
    * - E0 + 6 + i, i = 0 .. 511
-     - reference sample i, filtered from the values loaded at clk_root edges n0 + 2i - 2 to
-       n0 + 2i + 5, is packed
+     - reference sample i, filtered from the values loaded at clk_root edges n0 + 2i - 1 to
+       n0 + 2i + 4, is packed
    * - first edge at which ``fifo_count`` >= 3
      - pop 0 (``fifo_pop`` rises combinationally in that cycle)
    * - every following edge
@@ -68,11 +68,12 @@ the clk_root cycle before. Observation samples are the FIFO words rounded to 16 
      - ``capture_busy`` cleared, ``capture_done`` set
 
 The alignment filter computes r(i) of the specification's section Alignment filter in three
-steps. After edge E0 + 3 + i the four-pair delay line holds the eight values of sample i. Each
-of the 32 products h(j) times a 16-bit part is split into a 16 x 9 and a 16 x 8 partial product,
-registered at E0 + 4 + i, as in ``dpd_basis``, so no multiplier and adder tree share a cycle. The
-16 partial products of each part are summed with the rounding constant, shifted and saturated
-into a register at E0 + 5 + i, and the sample is packed at the next edge. The last reference
+steps. The delay line takes two values at every edge, so after edge E0 + 3 + i it holds v(m + 4)
+to v(m - 2) of sample i (m = n0 + 2i + 1), and taps 0 to 5 read v(m + 3) to v(m - 2). The twelve
+16 x 16 products, h(j) times a 16-bit part, are registered at E0 + 4 + i. Synthesis builds them as
+radix-4 Booth multipliers, which take about a quarter less area than the default array. The six
+products of each part are summed with the rounding constant, shifted and saturated into a
+register at E0 + 5 + i, and the sample is packed at the next edge. The last reference
 word is written at E0 + 518, before pop 511 at the earliest (E0 + 519), so the observation
 still ends every capture.
 
@@ -350,8 +351,8 @@ window and compares them, and every row, bit for bit with the model.
        ALIGN_OFFSET 5, -100 ppm
      - reference buffer bit for bit, 505 rows
    * - align_saturate
-     - every tap at -32768 on full-scale stretches, sums up to 2^33
-     - saturation of both parts, 35-bit sum
+     - every tap at -32768 on full-scale stretches, sums up to 3 x 2^31
+     - saturation of both parts at both signs
 
 The alignment filter's three cases run on release 1.4's source copy, where ``make r14-unit`` applies the bench's patch
 and generates the cases from ``model/capture.py``; the first six run on every level. All nine pass in about 22 s

@@ -370,14 +370,14 @@ with model/loop.py and model/pa.py and synthesized the filter alone at SS.
      - A write to ALIGN_FILTER during a capture changes the reference partway through it, tap pair by tap pair, and the
        capture still ends good.
      - serious
-     - The register block refuses ALIGN_FILTER0 to ALIGN_FILTER3 with SLVERR while capture_busy is set.
+     - The register block refuses ALIGN_FILTER0 to ALIGN_FILTER2 with SLVERR while capture_busy is set.
      - bench ``regs``
    * - LA-7
      - With each 16 x 16 product in one clk_div2 stage, the stage arrives at 1,636 ps at SS (placed alone, ideal
        clocks), beyond the 1,617 ps that the 1.2 GHz grade leaves.
      - serious
-     - Each product is split into a 16 x 9 and a 16 x 8 partial product in a stage of its own, and the sum, rounding and
-       saturation take the next stage.
+     - Each product is a radix-4 Booth multiplier, with half the partial-product rows of an array, in a stage of its own,
+       and the sum, rounding and saturation take the next stage.
      - sign-off timing of both levels
    * - LA-8
      - c = 2A - D lies in (-0.5, 1.5], but the plan gave the filter's range as -0.5 <= c < 1.5.

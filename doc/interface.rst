@@ -122,7 +122,7 @@ read of a write-only register (COMMAND) or the table window        see below    
 COMMAND bit not allowed, or more than one bit set (see COMMAND)    SLVERR       none for any bit of that write
 REF_WINDOW or OBS_WINDOW read while capture_busy, rows_busy or     SLVERR       none
 CONTROL.capture_reset is set
-ALIGN_FILTER0 to ALIGN_FILTER3 write while capture_busy            SLVERR       none
+ALIGN_FILTER0 to ALIGN_FILTER2 write while capture_busy            SLVERR       none
 TABLE_WINDOW write (gain or slope) to a tap at or above TAPS       SLVERR       none
 TABLE_WINDOW slope write while engine_refill or swap_pending       SLVERR       none; the staged gain word is kept
 COMMAND.table_swap while engine_refill or swap_pending             SLVERR       none
@@ -151,9 +151,8 @@ Offset          Name             Access   Reset       Contents
 0x0028          FORGET_K         RW       8           [3:0] forgetting factor 1 - 2^-FORGET_K
 0x002C          ROWS_TAKEN       RO       0x0         [15:0] rows absorbed since the engine's reset
 0x0030          ALIGN_FILTER0    RW       0x0         alignment filter taps 0 and 1
-0x0034          ALIGN_FILTER1    RW       0x0         alignment filter taps 2 and 3
-0x0038          ALIGN_FILTER2    RW       0x4000      alignment filter taps 4 and 5
-0x003C          ALIGN_FILTER3    RW       0x0         alignment filter taps 6 and 7
+0x0034          ALIGN_FILTER1    RW       0x40000000  alignment filter taps 2 and 3
+0x0038          ALIGN_FILTER2    RW       0x0         alignment filter taps 4 and 5
 0x1000-0x17FC   REF_WINDOW       RO                   reference buffer, sample (offset - 0x1000) / 4
 0x1800-0x1FFC   OBS_WINDOW       RO                   observation buffer, sample (offset - 0x1800) / 4
 0x2000-0x23FC   TABLE_WINDOW     WO                   idle half of the gain tables
@@ -164,7 +163,7 @@ Unused bits of a register read as 0 and ignore writes. All reset values are thos
 
 LOOP_DELAY is taken at capture_start, and ALIGN_OFFSET and ROW_COUNT at rows_start. A later write acts on the next
 capture or row pass. The alignment filter is used on every reference sample of a capture, so ALIGN_FILTER0 to
-ALIGN_FILTER3 refuse writes while a capture runs. ALIGN_FILTERk holds tap 2k in bits [15:0] and tap 2k + 1 in bits
+ALIGN_FILTER2 refuse writes while a capture runs. ALIGN_FILTERk holds tap 2k in bits [15:0] and tap 2k + 1 in bits
 [31:16], each a signed Q2.14 coefficient (0x4000 is 1.0). The specification's section Loop alignment gives the filter
 and the firmware that sets it.
 

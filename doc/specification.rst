@@ -104,29 +104,31 @@ previous capture's offset.
 Alignment filter
 ^^^^^^^^^^^^^^^^
 
-Reference sample i of a capture is an eight-tap FIR filter over the dac_out samples around clk_root edge m(i) = n0 +
-2i + 1, where n0 is the clk_root edge of the capture's command edge. With v(n) the dac_out value loaded at clk_root edge
-n and h(j) the coefficients in ALIGN_FILTER0 to ALIGN_FILTER3 (signed, Q2.14), each part is
+Reference sample i of a capture is a six-tap FIR filter over the dac_out samples around clk_root edge m(i) = n0 + 2i +
+1, where n0 is the clk_root edge of the capture's command edge. With v(n) the dac_out value loaded at clk_root edge n
+and h(j) the coefficients in ALIGN_FILTER0 to ALIGN_FILTER2 (signed, Q2.14), each part is
 
 .. code-block:: none
 
-   r(i) = sat16((sum over j = 0 .. 7 of h(j) v(m(i) + 4 - j) + 2^13) >>> 14)
+   r(i) = sat16((sum over j = 0 .. 5 of h(j) v(m(i) + 3 - j) + 2^13) >>> 14)
 
-The reset values give h(4) = 1 and zero for the other taps, so r(i) = v(m(i)), the plain decimated dac_out. To take the
+The reset values give h(3) = 1 and zero for the other taps, so r(i) = v(m(i)), the plain decimated dac_out. To take the
 reference at instant m(i) + c, with c in clk_root samples and -0.5 < c <= 1.5, firmware loads the least-squares
 interpolator for the band of +-0.2 of the clk_root rate, rounded to Q2.14:
 
 .. code-block:: none
 
-   h = R^-1 g(c),   R(j, k) = sinc(0.4 (p(j) - p(k))),   g(j) = sinc(0.4 (p(j) - c)),   p(j) = 4 - j
+   h = R^-1 g(c),   R(j, k) = sinc(0.4 (p(j) - p(k))),   g(j) = sinc(0.4 (p(j) - c)),   p(j) = 3 - j
 
-where sinc(x) = sin(pi x) / (pi x). R depends only on the tap positions, but its condition number is 2.3e6, so the
-solution must be computed in double precision (in single precision the coefficients are off by up to 924 LSB). For
-c = 0.5 the coefficients are -77, 542, -2198, 9925, 9925, -2198, 542 and -77 (h(0) to h(7), in units of 2^-14). Over
-the whole range of c they lie between -4,090 and 16,501, and their sum of magnitudes is at most 1.69, so a full-scale
-input of alternating sign can saturate r(i). On the test signal the filter's error is below -73 dB.
+where sinc(x) = sin(pi x) / (pi x). R depends only on the tap positions, but its condition number is 3.1e4, so the
+solution must be computed in double precision (in single precision the coefficients are off by about 10 LSB). For
+c = 0.5 the coefficients are 302, -1873, 9767, 9767, -1873 and 302 (h(0) to h(5), in units of 2^-14). Over the whole
+range of c they lie between -4,318 and 16,602, and their sum of magnitudes is at most 1.64, so a full-scale input of
+alternating sign can saturate r(i). On the test signal the filter's error against an ideal band-limited delay is
+-66 dB at the ends of the range of c and -68 dB at c = 0.5. Six taps are enough for this, and the eight that the float
+reference was first tried with cost a third more area for -75 dB.
 
-ALIGN_FILTER0 to ALIGN_FILTER3 are refused (SLVERR) while a capture runs, so every sample of a capture uses the same
+ALIGN_FILTER0 to ALIGN_FILTER2 are refused (SLVERR) while a capture runs, so every sample of a capture uses the same
 coefficients.
 
 Firmware alignment
@@ -138,12 +140,14 @@ Firmware measures the delay on each capture's windows and sets the filter and AL
    of the observation window against the reference window.
 2. Find the lag to a fraction. For a candidate lag t in decimated samples, interpolate the reference window to
    r(k - t) with the same least-squares formula at the decimated rate (16 taps at positions -7 to 8 around the sample,
-   band +-0.36 of the decimated rate, in double precision), fit the observation samples 40 to 469 as a linear
-   combination of the interpolated reference r and of r |r|^2, each at lags 0, 1 and 2 (six complex unknowns), and
-   take the residual. The lag t is the one with the least residual, searched from L - 0.75 to L + 0.75 in steps of
-   0.05 and refined to 0.001 by golden-section search. A plain cross-correlation peak is not enough, because the
-   amplifier's own memory moves it by 0.03 to 0.05 of a clk_root sample, and a fit without the cubic terms is pulled
-   by up to 0.011 samples by the amplifier's compression.
+   band +-0.36 of the decimated rate, in double precision). Over observation samples 40 to 469, the normalized
+   cross-correlation of the observation with r(k - t), on the grid from L - 0.75 to L + 0.75 in steps of 0.05, peaks
+   at t0, within about 0.03 of the lag. Then fit the observation samples as a linear combination of r and r |r|^2,
+   each at lags 0, 1 and 2 (six complex unknowns), and search the t with the least residual from t0 - 0.1 to
+   t0 + 0.1 by golden-section search to 0.001. The correlation peak alone is not enough, because the amplifier's own
+   memory moves it by 0.03 to 0.05 of a clk_root sample. A fit without the cubic terms is pulled by up to 0.011
+   samples by the amplifier's compression, and a search of the residual over the whole grid can stop in a false
+   minimum near a half-sample offset, where the fit's own lags interpolate.
 3. With c_old the filter's instant during that capture, the loop delay is D = 2t - c_old clk_root samples. Set
    A = floor((D + 1.5) / 2) and c = 2A - D, write the filter for c, and capture again. If A falls outside 2 to 29,
    move LOOP_DELAY by A - 8 first, so the lag returns to about 8 and the search stays inside the window.
