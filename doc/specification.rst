@@ -233,7 +233,9 @@ Clocks and resets            dpd_clocks         all        300               non
 ============================ ================== ========== ================= ==================================================
 
 The total is about 48,000 placed cells with TAPS = 3. The sign-off ceiling is twice this estimate, because synthesis
-settings alone move the count by half. Clock gates, synchronizers, clock multiplexers and memories appear only inside our
+settings alone move the count by half. The alignment filter of release 1.4 adds about 21,000 cells to the capture unit
+(synthesis at 1.0625 GHz: 129,560 cells against 108,300 before it), so the utilization at the start rises from 52.5% to
+60.9% of the fixed core. Clock gates, synchronizers, clock multiplexers and memories appear only inside our
 own wrappers (dpd_clock_gate, dpd_sync, dpd_reset_sync, dpd_clock_mux and the three RAM wrappers).
 
 ==================== ============= =============== ============================== ======================================
