@@ -335,10 +335,12 @@ with model/loop.py and model/pa.py and synthesized the filter alone at SS.
        fraction by 0.02 samples within one capture, beyond the 1/64 sample that costs about 8 dB, and the fraction moves
        0.005 samples in less time than firmware needs to measure it.
      - serious
-     - clk_obs must stay within 2 ppm of half the clk_root frequency (specification, section Loop alignment;
-       integration notes, section Clocks). Firmware measures every capture that feeds rows and forms rows only from one
-       whose own windows confirm the alignment.
-     - none: the testbench and the float reference run clk_obs at exactly half the clk_root rate
+     - clk_obs must come from the same reference as clk_root and stay within about 0.3 ppm of half its frequency, the
+       offset at which the fraction moves 0.005 samples in the 15 us that firmware takes between the measuring capture
+       and the next (specification, section Loop alignment; integration notes, section Clocks). Firmware measures every
+       capture that feeds rows and forms rows only from one whose own windows confirm the alignment.
+     - the bench's alignment runs at exactly half the clk_root rate; at the bench's default offset of 0.53 ppm step 4
+       did not converge in four settings (the fraction moved 0.008 samples between captures)
    * - LA-2
      - The filter alone synthesizes to about 17,400 to 18,400 cells, some 2,100 um2 placed, about 7 points of
        utilization. It cannot be added by a metal-only change, and the plan gives neither its area nor its place.

@@ -123,10 +123,12 @@ release 1.4's flush point, which are read only after a synchronized pointer or t
 should therefore treat clk_obs as unrelated to the other clocks. clk_obs is timed at its nominal rate and must not run faster. clk_scan is used only in
 mode ``shift``, and in mode ``func`` the clock multiplexers ignore it.
 
-From release 1.4 with the alignment filter, clk_obs must also stay within 2 ppm of half the clk_root frequency, because
-firmware aligns the observation to the reference to about 1/200 of a clk_root sample and a capture spans 1,024 clk_root
-samples (specification, section Loop alignment). The FIFO itself works at any offset up to 1,000 ppm, but beyond 2 ppm
-the predistortion loses its accuracy.
+From release 1.4 with the alignment filter, clk_obs must come from the same reference as clk_root and stay within
+about 0.3 ppm of half its frequency. Firmware aligns the observation to the reference to about 1/200 of a clk_root
+sample, and the fraction must not move by more than that between two captures some 15 us apart (specification, section
+Loop alignment). The FIFO itself works at any offset up to 1,000 ppm, but beyond 0.3 ppm the predistortion loses its
+accuracy. A small offset within the bound still sweeps the phase of clk_obs against clk_root (at 0.1 ppm, through a
+whole clk_root period every 9.4 ms), as the figures of section Observation FIFO synchronizers assume.
 
 Resets
 ------
@@ -648,9 +650,10 @@ faster clocks by another 1.28. If the SoC finds the figure too low, a third flop
 which spends the FIFO's one-word margin.
 
 The formula holds only if the phase of clk_obs against clk_root wanders, so that the data edges fall anywhere in the
-capture period. clk_obs must therefore not be locked to clk_root, for example by deriving both from one PLL with a fixed
-ratio. A fixed phase that falls inside the aperture makes a failure far more likely than the table says, and one that
-stays clear of it hides the risk until the phase moves.
+capture period. Release 1.4 needs clk_obs from the same reference as clk_root, within about 0.3 ppm (section Clocks),
+and a small offset inside that bound keeps the phase sweeping. An exactly locked clk_obs, for example from one PLL with a
+fixed ratio, leaves a fixed phase. One that falls inside the aperture makes a failure far more likely than the table
+says, and one that stays clear of it hides the risk until the phase moves.
 
 Release 1.4
 -----------

@@ -139,8 +139,8 @@ Firmware measures the delay on each capture's windows and sets the filter and AL
 1. Capture and read both windows. Find the whole lag L (0 to 31) that maximizes the magnitude of the cross-correlation
    of the observation window against the reference window.
 2. Find the lag to a fraction. For a candidate lag t in decimated samples, interpolate the reference window to
-   r(k - t) with the same least-squares formula at the decimated rate (16 taps at positions -7 to 8 around the sample,
-   band +-0.36 of the decimated rate, in double precision). Over observation samples 40 to 469, the normalized
+   r(k - t) with the same least-squares formula at the decimated rate (band +-0.36 of the decimated rate, 16 taps at
+   positions -7 to 8 around sample k - floor(t), for the instant floor(t) - t, in double precision). Over observation samples 40 to 469, the normalized
    cross-correlation of the observation with r(k - t), on the grid from L - 0.75 to L + 0.75 in steps of 0.05, peaks
    at t0, within about 0.03 of the lag. Then fit the observation samples as a linear combination of r and r |r|^2,
    each at lags 0, 1 and 2 (six complex unknowns), and search the t with the least residual from t0 - 0.1 to
@@ -158,10 +158,11 @@ Firmware measures the delay on each capture's windows and sets the filter and AL
 Firmware checks every capture that feeds rows this way, so the rows are always formed from a capture whose own windows
 confirm the alignment.
 
-The alignment assumes that the fraction does not move within a capture. A capture spans 1,024 clk_root samples, so a
-frequency offset of clk_obs against half the clk_root rate moves the fraction by 0.001 samples per ppm within it. clk_obs
-must therefore run within 2 ppm of half the clk_root frequency. Its phase must still not be locked to clk_root (integration
-notes, section Observation FIFO synchronizers), and a small offset makes the phase sweep as that section requires.
+The alignment assumes that the fraction does not move between the capture on which firmware measures it and the capture
+that feeds the rows. A frequency offset of clk_obs against half the clk_root rate moves the fraction by 0.001 clk_root
+samples per ppm and microsecond. Reading the windows between the two captures takes about 15 us at the testbench's
+AXI rate, so step 4's bar of 0.005 samples holds only below about 0.3 ppm, and clk_obs must come from the same reference
+as clk_root. The integration notes (section Clocks) give the consequence for the synchronizers of the observation FIFO.
 
 The filter is exact only for the band of +-0.2 of the clk_root rate. After a fit, the predistorted dac_out has some
 power beyond it, and the filter's error against the true instant rises to about the error of a 0.005-sample

@@ -26,6 +26,7 @@ r14-src: swap-src
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/rtl.patch
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(R14_DIR)/bench.patch
 	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(ALIGN_DIR)/rtl.patch
+	cd $(R14_SRC).new && patch -p1 --no-backup-if-mismatch --quiet < $(ALIGN_DIR)/bench.patch
 	mkdir -p $(R14_SRC).new/tests/unit
 	cp -r $(FLOW_ROOT)/tests/unit/capture $(R14_SRC).new/tests/unit/capture
 	cp -r $(FLOW_ROOT)/model $(R14_SRC).new/model
