@@ -319,7 +319,10 @@ Review of the loop alignment filter
 
 The alignment filter and the firmware alignment (specification, section Loop alignment) change the architecture, so
 the changed plan was reviewed in the same way, against the requirements and the plan. The reviewer modelled the cases
-with model/loop.py and model/pa.py and synthesized the filter alone at SS.
+with model/loop.py and model/pa.py and synthesized the filter alone at SS. The plan then had eight taps. The first
+synthesis of the block confirmed LA-2 (140,275 cells against 108,300, 65.4% at the start), and the filter was cut to
+six taps with Booth multipliers, which keep the filter's error on the test signal at -66 dB and the float reference's
+figures (specification, section Alignment filter).
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +349,8 @@ with model/loop.py and model/pa.py and synthesized the filter alone at SS.
        utilization. It cannot be added by a metal-only change, and the plan gives neither its area nor its place.
      - serious
      - Both levels of release 1.4 are laid out again from RTL at the fixed outline, with the filter in the capture band.
-       The run record gives its cells and the utilization.
+       Six taps with Booth multipliers add about 21,000 cells, and the start utilization is 60.9% against the
+       specification's 52%, listed in signoff/pending.
      - sign-off of both levels
    * - LA-3
      - After a fit the predistorted dac_out has power beyond the filter's band of +-0.2 of the clk_root rate, where the
