@@ -49,7 +49,7 @@
       "+test=workload",
       "+test=actuator",
       "+test=regs",
-      "+test=capture",
+      "+test=capture +obs_delay=41,40.5,41.37",
       "+test=rows",
       "+test=reset_root +seed=1",
       "+test=reset_root +seed=2",
