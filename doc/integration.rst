@@ -659,10 +659,14 @@ Release 1.4
 -----------
 
 Release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end (interface, sections
-Observation input and IRQ_STATUS and IRQ_ENABLE) at both grades, and lays both out again from RTL. Each is a drop-in for
-release 1.1: sign-off's frozen check holds its ports, pins, pin order and outline to release 1.1's database, so a SoC
-floorplan made for release 1.1 takes either as it is, and firmware sees the registers of release 1.1. Everything inside
-the outline is new, so the SoC takes a new set of views and must time the block again. The rules of the sections above
+Observation input and IRQ_STATUS and IRQ_ENABLE), and aligns the reference to each observation sample to a fraction of
+a clk_root sample with an alignment filter that firmware sets (specification, section Loop alignment), at both grades.
+Both are laid out again from RTL. Each is a drop-in for release 1.1: sign-off's frozen check holds its ports, pins, pin
+order and outline to release 1.1's database, so a SoC floorplan made for release 1.1 takes either as it is. Firmware
+sees the registers of release 1.1 and three more, ALIGN_FILTER0 to ALIGN_FILTER2 at 0x0030 to 0x0038, whose reset
+values keep the plain decimated reference of release 1.1, and it must run the firmware alignment of the specification
+for the predistortion to work at any loop delay. clk_obs must come from clk_root's reference (section Clocks).
+Everything inside the outline is new, so the SoC takes a new set of views and must time the block again. The rules of the sections above
 hold as they stand; the figures in sections Release 1.1, Release 1.2 and 1.2 GHz grade are those of release 1.1 and of
 run grade2, and this section gives release 1.4's (run release14_2).
 
