@@ -383,7 +383,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the grade's assertion on its bad input (`grade-assert-bad`), the period check on its bad input (`grade-period-bad`), synthesis with a held register name that selects no flip-flop (`grade-held-bad`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
 | `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads; 250 minutes at `SIGNOFF_CORES=10` in clean4. It does not build the 1.2 GHz grade, whose chain is `make grade-1200` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
-| `make unit` | the unit benches of the actuator, capture, engine and control units |
+| `make unit` | the unit benches of the actuator, capture, engine and control units; `make r14-unit` runs the capture unit's bench with the alignment filter's cases and the FIFO margin runs on release 1.4's copy |
 | `make place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow up to each stage (`build/flow`); each stage restarts from the saved database of the one before |
 | `make eco` | the hold ECO on the routed database, as flow variant `eco` |
 | `make clock-check`, `layout-check`, `scan-sim`, `xprop-sim`, `formal-tap` | the own checks; each has a `-bad` target that must see it fail on a bad input |
@@ -391,7 +391,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
 | `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src, release 1.4's with the grade's RTL patch), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad`, `grade-held-bad` are the bad inputs of the assertion, the period check, the ECO's annotation check and the held registers' selection in synthesis |
-| `make r14-src`, `r14-gds`, `r14-flow-timing`, `r14-eco`, `r14-eco-bad`, `r14-signoff`, `r14-release`, `r14-own`, `r14-crossings`, `r14-cap-analysis`, `r14-handoff`, `r14-paths`, `r14-bench`, `r14-lane` | release 1.4, release 1.1's function with the corrected observation FIFO flush and engine reset, laid out again from RTL at 1.0625 GHz as a drop-in for release 1.1: its sources (build/release_1_4/src, the patches in eco/release_1_4/ on release 1.1's patched copy), then the grade's targets of the same names at the 1.0625 GHz constraints and eight threads, in build/release_1_4, build/signoff/release_1_4, build/views_release_1_4 and doc/release_1_4/; `r14-lane` is the flow, its timing and the ECO with its bad input |
+| `make r14-src`, `r14-gds`, `r14-flow-timing`, `r14-eco`, `r14-eco-bad`, `r14-signoff`, `r14-release`, `r14-own`, `r14-crossings`, `r14-cap-analysis`, `r14-handoff`, `r14-paths`, `r14-bench`, `r14-lane` | release 1.4, release 1.1's function with the corrected observation FIFO flush and engine reset and the loop alignment filter, laid out again from RTL at 1.0625 GHz as a drop-in for release 1.1: its sources (build/release_1_4/src, the patches in eco/release_1_4/ and then eco/loop_align/ on release 1.1's patched copy, with a copy of the capture unit's bench and the models), then the grade's targets of the same names at the 1.0625 GHz constraints and eight threads, in build/release_1_4, build/signoff/release_1_4, build/views_release_1_4 and doc/release_1_4/; `r14-lane` is the flow, its timing and the ECO with its bad input |
 | `make release-1-4` | both levels from one commit: release 1.0 and 1.1 rebuilt beside the grade's lane, the pin table check, release 1.4's lane beside the grade's sign-off and checks, then release 1.4's sign-off, own checks, hand-off, crossing table and capture analysis, with a log for each step and a summary in build/release_1_4/logs; at most 14 threads at a time with the default `SIGNOFF_CORES` |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
 
@@ -407,6 +407,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | flow/ | OpenROAD-flow-scripts configuration, constraints for `func`, `shift` and `capture` with one file of figures for each speed grade, hook scripts, and the two ECO stages (flow/eco/) |
 | grade_1200/ | the 1.2 GHz grade: its RTL patch, the design description of its configuration and release 1.1's pin table |
 | eco/swap_irq/ | release 1.1: the RTL and bench patches, the gate-level difference, its connections and the design description of the ECO's configuration |
+| eco/release_1_4/, eco/loop_align/ | release 1.4: the RTL and bench patches of the FIFO flush and engine reset and the design description of its configuration; the RTL, bench and capture unit bench patches of the loop alignment filter |
 | scripts/ | own checks, view writers and pictures |
 | tests/scan/, tests/xprop/ | the scan shift simulation and the four-state reset simulation |
 | signoff/ | the specification's limits, the sign-off configuration and the list of open items |
