@@ -214,9 +214,11 @@ an RMS level of 0.27 of full scale and then clipped at an amplitude of 0.8.
 
 The three figures must hold at every loop delay, whole or fractional, and at every phase of clk_obs. The observation
 receiver is modelled as taking, at each clk_obs edge, the amplifier output at the edge time less the receiver latency,
-interpolated between the clk_root samples as a band-limited signal. The testbench runs the loop after the firmware
-alignment above at loop delays of an even and an odd number of clk_root samples and at fractions of a sample between
-them, and the float reference runs the same delays.
+interpolated between the clk_root samples as a band-limited signal. The testbench's ``capture`` run ends with cold
+starts of the loop after the firmware alignment at receiver latencies of 41, 40.5 and 41.37 clk_root samples (an odd
+number, a half and an arbitrary fraction), with clk_obs at exactly half the clk_root rate, and its ``workload`` run fits
+at a whole even delay. The float reference (``python3 model/loop.py alignment``) runs whole, half, quarter, eighth and
+other fractional delays for three and four taps.
 
 Units
 -----
