@@ -33,23 +33,38 @@ sardoal_dpd_1200,setup_slack_ns,0.046988
 sardoal_dpd_1200,synth_cells,108613
 sardoal_dpd_1200,timed_endpoints,52039
 sardoal_dpd_1200,wire_length_um,511074
+sardoal_dpd_1_4,bench_align0_delay_samples,33
+sardoal_dpd_1_4,bench_align0_filter_settings,1
+sardoal_dpd_1_4,bench_align0_fit_gain_db,31.2
+sardoal_dpd_1_4,bench_align0_float_distance_db,-80
+sardoal_dpd_1_4,bench_align0_nmse_gain_db,27.5
+sardoal_dpd_1_4,bench_align1_delay_samples,32.5
+sardoal_dpd_1_4,bench_align1_filter_settings,1
+sardoal_dpd_1_4,bench_align1_fit_gain_db,30.5
+sardoal_dpd_1_4,bench_align1_float_distance_db,-77.5
+sardoal_dpd_1_4,bench_align1_nmse_gain_db,24
+sardoal_dpd_1_4,bench_align2_delay_samples,33.37
+sardoal_dpd_1_4,bench_align2_filter_settings,1
+sardoal_dpd_1_4,bench_align2_fit_gain_db,31.3
+sardoal_dpd_1_4,bench_align2_float_distance_db,-76.8
+sardoal_dpd_1_4,bench_align2_nmse_gain_db,19.1
 sardoal_dpd_1_4,bench_engine_cycles_per_row,224
 sardoal_dpd_1_4,bench_forward_latency_cycles,13
 sardoal_dpd_1_4,bench_passthrough_latency_cycles,2
 sardoal_dpd_1_4,bench_tx_samples_per_cycle,1
-sardoal_dpd_1_4,cell_area_um2,13693.5
+sardoal_dpd_1_4,cell_area_um2,16092.3
 sardoal_dpd_1_4,core_area_um2,29594
 sardoal_dpd_1_4,die_area_um2,31120.1
 sardoal_dpd_1_4,excepted_endpoints,192
 sardoal_dpd_1_4,exceptions,14
-sardoal_dpd_1_4,hold_slack_ns,0.011308
+sardoal_dpd_1_4,hold_slack_ns,0.01142
 sardoal_dpd_1_4,max_delays_ns,0.941
 sardoal_dpd_1_4,period_ns,0.941176
-sardoal_dpd_1_4,power_mw,49.7116
-sardoal_dpd_1_4,setup_slack_ns,0.023186
-sardoal_dpd_1_4,synth_cells,108294
-sardoal_dpd_1_4,timed_endpoints,52033
-sardoal_dpd_1_4,wire_length_um,519145
+sardoal_dpd_1_4,power_mw,52.2205
+sardoal_dpd_1_4,setup_slack_ns,0.027837
+sardoal_dpd_1_4,synth_cells,129554
+sardoal_dpd_1_4,timed_endpoints,56659
+sardoal_dpd_1_4,wire_length_um,637514
 sardoal_dpd_capture_timing,bench_engine_cycles_per_row,224
 sardoal_dpd_capture_timing,bench_forward_latency_cycles,13
 sardoal_dpd_capture_timing,bench_passthrough_latency_cycles,2
