@@ -65,7 +65,7 @@ early: place
 # summary line counts them.
 # The scan shift simulation runs on the placed database in CI; the routed netlist is for make signoff.
 CI_FLOW_STEPS = place place-check place-check-bad early scan-sim-place scan-sim-place-bad
-CI_RTL_STEPS = function swap-bench r14-bench r14-unit r14-assert-bad grade-bench grade-assert-bad grade-period-bad grade-held-bad unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
+CI_RTL_STEPS = function swap-bench r14-bench r14-unit r14-assert-bad grade-bench grade-assert-bad grade-period-bad grade-held-bad grade-booth-bad unit xprop-sim xprop-sim-bad formal-tap formal-tap-bad
 CI_LOG = $(BUILD)/ci
 # The function lane shares the machine with the eight placement threads.
 CI_SIGNOFF_CORES = 6

@@ -373,3 +373,16 @@ grade-held-bad: $(GRADE_SOURCES)
 	  echo "grade-held-bad: synthesis passed a held name that selects no flip-flop"; exit 1; fi
 	grep -m 1 'Assertion failed: selection contains 0 elements.*w:no_such_register' $(GRADE_HELD_BAD_WORK)/synth.log
 	test ! -f $(GRADE_HELD_BAD_WORK)/results/asap7/sardoal_dpd/$(GRADE_VARIANT)/1_2_yosys.v
+
+# The Booth setting's bad input: a module without a multiplier must stop synthesis on its selection
+# assertion, before any netlist is written.
+GRADE_BOOTH_BAD_WORK = $(GRADE_BUILD)/booth_bad
+.PHONY: grade-booth-bad
+grade-booth-bad: $(GRADE_SOURCES)
+	rm -rf $(GRADE_BOOTH_BAD_WORK)
+	mkdir -p $(GRADE_BOOTH_BAD_WORK)
+	if $(GRADE_MAKE) WORK_HOME=$(GRADE_BOOTH_BAD_WORK) SARDOAL_SYNTH_BOOTH='dpd_capture dpd_regs' synth \
+	  > $(GRADE_BOOTH_BAD_WORK)/synth.log 2>&1; then \
+	  echo "grade-booth-bad: synthesis passed a Booth module without a multiplier"; exit 1; fi
+	grep -m 1 'Assertion failed: selection contains 0 elements.*dpd_regs' $(GRADE_BOOTH_BAD_WORK)/synth.log
+	test ! -f $(GRADE_BOOTH_BAD_WORK)/results/asap7/sardoal_dpd/$(GRADE_VARIANT)/1_2_yosys.v

@@ -68,9 +68,10 @@ Open, each listed in `signoff/pending` or in `runs/`:
   models correct both
 - the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
   1.3; what stays open about it is in the section 1.2 GHz grade below
-- release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end at both levels, and both
-  are signed off (`SIGNOFF PASS sardoal_dpd_1_4` and `SIGNOFF PASS sardoal_dpd_1200` with `--release`, run
-  release14_2); what stays open about it is in section Release 1.4
+- release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end and aligns the reference
+  to each observation sample to a fraction of a clk_root sample (the loop alignment filter), at both levels; with the
+  filter, the 1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run align1) and the 1.2 GHz grade is laid
+  out but not yet signed off; what stays open about it is in section Release 1.4
 
 ## Hand-off
 
@@ -297,79 +298,92 @@ Open:
 - pt_in misses the 1.0625 GHz grade's budget at SS (it meets the grade's own); the integration notes tell the SoC to
   give pt_in the grade's budget.
 
-## Release 1.4: observation flush and refill end
+## Release 1.4: observation flush, refill end and loop alignment
 
-Release 1.4 corrects two faults of release 1.1's function, at both levels. A capture's flush of the observation FIFO is
+Release 1.4 corrects three faults of release 1.1's function, at both levels. A capture's flush of the observation FIFO is
 now a handshake: the write side takes its own pointer as the flush point and counts the read side's pops from it, so
 both Gray pointers that cross change by one step at a time, no word after the flush point is dropped unless the FIFO
 is full, and any drop after the flush ends the capture bad (doc/capture.rst, section Observation FIFO and clk_obs
 phase). A refill that ends at the engine's clk_div4 edge before the one at which it takes CONTROL.engine_reset has
 completed: it raises fit_done with its swap, and its coefficients are readable (doc/interface.rst, section IRQ_STATUS
-and IRQ_ENABLE). The change is eco/release_1_4/rtl.patch on release 1.1's patched sources, with a bench patch that adds
-captures started while the FIFO fills (in the `capture` run) and CONTROL.engine_reset around a refill end (in
-`reset_engine`), both failing on release 1.1's RTL, and a check inside dpd_obs_fifo that each crossing Gray pointer
-moves by one bit at most (`make r14-assert-bad` sees it stop a copy whose flush jumps the pointer).
+and IRQ_ENABLE). Those two changes are eco/release_1_4/rtl.patch on release 1.1's patched sources, with a bench patch
+that adds captures started while the FIFO fills (in the `capture` run) and CONTROL.engine_reset around a refill end (in
+`reset_engine`), and a check inside dpd_obs_fifo that each crossing Gray pointer moves by one bit at most (`make
+r14-assert-bad` sees it stop a copy whose flush jumps the pointer).
 
-Both levels were laid out again from RTL with the grade's flow and ECO (`make r14-gds r14-flow-timing r14-eco` at
+The third is the loop alignment. The observation receiver samples the amplifier output on clk_obs, so an observation
+sample can fall anywhere between two dac_out samples, and the rows paired it with the reference only at whole decimated
+samples. At an odd or fractional loop delay the fit then took the rest of the delay into the coefficients, and the
+swapped tables made the amplifier output worse than no predistortion (-5 dB against -29 dB at an odd delay). Each
+reference sample is now a six-tap FIR filter over the dac_out samples around it, whose coefficients (ALIGN_FILTER0 to
+ALIGN_FILTER2, reset to the plain decimated reference) firmware sets after measuring the loop delay to a fraction on a
+capture's windows (doc/specification.rst, section Loop alignment). The change is eco/loop_align/rtl.patch, applied after
+release 1.4's patches, with eco/loop_align/bench.patch, whose `capture` run now ends with three cold starts of the whole
+loop at loop delays of 41, 40.5 and 41.37 clk_root samples (each fails on the RTL before the change and passes after it),
+and eco/loop_align/unit.patch, three filter cases of the capture unit's bench (`make r14-unit`). The float reference
+runs the same loop (`python3 model/loop.py alignment`). The filter's twelve multipliers are built as Booth multipliers
+(`SARDOAL_SYNTH_BOOTH` in flow/hooks/synth.tcl, set to `dpd_capture` by `GRADE_BOOTH` in flow/grade_1200.mk), and it
+still adds about 21,000 cells, so release 1.4 starts at 60.9% of the fixed core against the specification's 52%
+(signoff/pending). clk_obs must now come from clk_root's reference, within about 0.3 ppm (integration notes, section
+Clocks). The change was reviewed as the requirements ask (doc/design_review.rst, section Review of the loop alignment
+filter).
+
+Both levels are laid out again from RTL with the grade's flow and ECO (`make r14-gds r14-flow-timing r14-eco` at
 1.0625 GHz, the grade's targets at 1.2 GHz), as drop-ins for release 1.1: `[frozen]` holds ports, pins, pin order and
 outline to release 1.1's final database. Synthesis keeps four registers as flip-flops of their own that it would
 otherwise merge with an equal register or replace by a constant (ref_we, last_slot, t_value and reciprocal;
 `SARDOAL_SYNTH_HELD` in flow/hooks/synth.tcl, set by `GRADE_HELD` in flow/grade_1200.mk), so every register of the RTL
-has a partner of its name in the netlist and sign-off's rtl check pairs them all, with no `[[retimed]]` entry. Releases
-1.0 and 1.1 are synthesized as before (the setting is empty there). `make release-1-4` is the chain that rebuilds both
-levels from one commit. The 1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked
-limits of release 1.0; the grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO
-of release 1.1 stay in the chain, since they build the `[frozen]` start; no earlier script is left unused.
+has a partner of its name in the netlist and sign-off's rtl check pairs them all. Releases 1.0 and 1.1 are synthesized
+as before (both settings are empty there). `make release-1-4` is the chain that rebuilds both levels from one commit.
+The 1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked limits of release 1.0;
+the grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO of release 1.1 stay in
+the chain, since they build the `[frozen]` start; no earlier script is left unused.
 
-![Routed release 1.4 at 1.0625 GHz, run release14_2](runs/release14_2_layout.png)
+![Routed release 1.4 at 1.0625 GHz with the alignment filter, run align1](runs/align1_layout.png)
 
-The figures come from the run release14_2 (runs/release14_2.rst), built from the design, flow and configuration files
-of `0f83abd` (`e2a7d5f` adds the record): sign-off with `--record` on the checks that give the record's figures, then the full `--release` run of each
-level on the same databases, which compared them within 2% (`record`, 19 of 19).
+The 1.0625 GHz figures come from the run align1 (runs/align1.rst), built from the design, flow and configuration files
+of `A1COMMIT`: one full sign-off run with `--record`, which wrote the record's rows. The grade's column is run
+release14_2's, before the alignment filter, since the grade with the filter is not yet signed off (see Open below).
 
-| Target (specification) | Limit | 1.0625 GHz | 1.2 GHz grade |
+| Target (specification) | Limit | 1.0625 GHz (align1) | 1.2 GHz grade (release14_2, no filter) |
 |---|---|---|---|
-| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +23.2, +156.2, +229.2 ps | +47.0, +170.1, +223.3 ps |
-| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +32.7, +22.6, +13.9 ps | +36.3, +21.8, +10.3 ps |
-| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,157.4 ps or more; hold +32.7, +17.1, +11.3 ps | setup +5,210.3 ps or more; hold +16.7, +15.8, +11.7 ps |
-| Worst slack of the paths through the macros, func (estimate, typical macro views; `make r14-paths`, `make grade-paths`) | at least 0 at SS and FF | setup +239.2 ps at SS, +519.0 ps at FF; hold +86.1 ps at SS, +15.0 ps at FF | setup +235.5 ps at SS, +444.8 ps at FF; hold +86.2 ps at SS, +11.7 ps at FF |
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +27.8, +163.1, +235.7 ps | +47.0, +170.1, +223.3 ps |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +31.5, +22.6, +12.3 ps | +36.3, +21.8, +10.3 ps |
+| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,076.4 ps or more; hold +15.9, +17.8, +11.4 ps | setup +5,210.3 ps or more; hold +16.7, +15.8, +11.7 ps |
 | Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`) | equal (sign-off `frozen`) |
 | Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | 13, 2, 1.0, 224 |
-| Skew within each domain (own `clock-check`) | at most 80 ps | SS 25.9 / 64.4 / 38.8 / 10.4 ps; FF at most 56.6 | SS 32.2 / 35.7 / 53.7 / 3.5 ps; FF at most 36.4 |
-| Skew at crossing registers | at most 80 ps | SS 61.6 (clk_div2), 54.0 (clk_div4); FF 63.2, 41.3 | SS 29.7 (clk_div2), 62.3 (clk_div4); FF 36.9, 49.5 |
-| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 302.9 / 341.9 / 334.3 ps | 313.4 / 314.2 / 345.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 36.1 ps | 39.1 ps |
-| Slew, capacitance | at most 320 ps, Liberty's | 299.3 ps at SS; 21.3 of 23.04 fF | 282.3 ps at FF; 20.9 of 23.04 fF |
-| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.96%, 2.56% | 2.68%, 12.41% |
-| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.24%; 49.7 mW at TT | 2.53%; 56.4 mW at TT |
+| Convergence at loop delays 41, 40.5, 41.37 (bench `capture`) | fit 20 dB, float -40 dB, error 6 dB | 31.2 / 30.5 / 31.3 dB; -80.0 / -77.5 / -76.8 dB; 27.5 / 24.0 / 19.1 dB | not run (no filter) |
+| Skew within each domain (own `clock-check`) | at most 80 ps | SS 31.0 / 61.3 / 45.9 / 17.9 ps; FF at most 42.9 | SS 32.2 / 35.7 / 53.7 / 3.5 ps; FF at most 36.4 |
+| Skew at crossing registers | at most 80 ps | SS 47.3 (clk_div2), 32.2 (clk_div4); FF 24.5, 36.0 | SS 29.7 (clk_div2), 62.3 (clk_div4); FF 36.9, 49.5 |
+| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 320.8 / 333.9 / 349.1 ps | 313.4 / 314.2 / 345.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 36.8 ps | 39.1 ps |
+| Slew, capacitance | at most 320 ps, Liberty's | 266.2 ps at SS; 21.0 of 23.04 fF | 282.3 ps at FF; 20.9 of 23.04 fF |
+| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.19%, 1.62% | 2.68%, 12.41% |
+| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.23%; 52.2 mW at TT | 2.53%; 56.4 mW at TT |
 | Routing, DRC, LVS | M2 to M7, no overflow, clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
-| Placed cells, cell area | size check | 108,957; 13,693.5 um2 | 108,937; 13,622.3 um2 |
+| Utilization at start | 52% | 60.9% (signoff/pending) | 52.5% |
+| Placed cells, cell area | size check | 128,181; 16,092.3 um2 (129,554 synthesized) | 108,937; 13,622.3 um2 |
 
-Sign-off, in run release14_2:
-- 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --release` ends
-  `SIGNOFF PASS sardoal_dpd_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Its rtl check pairs
-  every register; 142 of 26,008 compare points (all in the engine's rotator) rest on 64 random runs of 20,000 cycles, without a
-  difference.
-- 1.2 GHz grade: `signoff run signoff/sardoal_dpd_1200.toml --release` ends
-  `SIGNOFF PASS sardoal_dpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Its rtl check pairs
-  every register; 715 of 26,011 compare points (681 in the rotator, 32 in the engine's scheduler and solver, and two more) rest on
-  the random runs, without a difference. The grade of release
-  1.4 is signed off and replaces release 1.3 (section 1.2 GHz grade).
-- Both mutant runs leave one survivor, bit 0 of the tap's interpolation sum stuck at 0, which `make formal-tap`
-  proves equivalent.
-- Own checks 10 of 10 at each level, crossing tables 2 of 2 and 3 of 3, capture analyses 4 of 4 each,
-  and the hand-off of both levels, 8 of 8 each (doc/release_1_4/, doc/grade_1200/; views-check 0.000 ps
-  in every mode and corner).
+Sign-off, in run align1:
+- 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --record` ends
+  `SIGNOFF PASS sardoal_dpd_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Its rtl check
+  pairs every register; 1,088 of 28,321 compare points (the engine's rotator and the filter's products among them) rest
+  on 64 random runs of 20,000 cycles, without a difference. The mutant run leaves the known survivor, bit 0 of the tap's
+  interpolation sum stuck at 0, which `make formal-tap` proves equivalent. Coverage is 97.9% of lines and 96.8% of
+  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4, HANDOFF_R14.
 
 Open:
-- `make release-1-4` was not run as one chain. Run release14_2 started the two lanes and the sign-off and check steps
-  by hand on the build of release14_1, whose release 1.0 and 1.1 databases (the `[frozen]` start) it reused, and took
-  the record's figures from a sign-off run of the checks that give them rather than from a full run.
-- The integration notes give release 1.4's views, scan chains, port margins of the grade, synchronizer figures and
-  power in their section Release 1.4 (run release14_2, `make grade-figures` with release 1.4 as the released grade);
-  their earlier sections keep release 1.1's and grade2's figures.
-- Local CI (`.ci/run` in a fresh clone of `7ca9c52` with an empty HOME) passed 20 of 20 steps in 28 minutes; the
-  commits after it change documents only.
+- The 1.2 GHz grade with the alignment filter is laid out (run align1: flow without overflow and with 0 router
+  violations, ECO from setup -13.2 ps to +3.0 ps) but not signed off: GRADE_OPEN. Its last signed-off database is
+  release14_2's, without the filter.
+- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run.
+- Release 1.4 starts at 60.9% of the core against the specification's 52% (signoff/pending).
+- The top-level bench's runs take about 47 s together unloaded (67 s on the loaded machine), over the 40 s that sign-off
+  advises; the `capture` run carries the three cold starts, since sign-off allows twelve runs.
+- `make release-1-4` was not run as one chain; run align1 reused the build of release14_2 for release 1.0 and 1.1.
+- The integration notes' section Release 1.4 gives the views, scan chains, port margins, synchronizer figures and power
+  of run release14_2, before the filter; they are to be renewed with `make grade-figures` once the grade is signed off.
+  The notes' earlier sections keep release 1.1's and grade2's figures.
 
 ## Build
 
@@ -380,7 +394,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the grade's assertion on its bad input (`grade-assert-bad`), the period check on its bad input (`grade-period-bad`), synthesis with a held register name that selects no flip-flop (`grade-held-bad`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
+| `make ci` | the test command, in two lanes side by side: bench, coverage and mutants by `signoff`, the bench of release 1.1's configuration on the patched copy (`swap-bench`), the bench of the 1.2 GHz grade (`grade-bench`), the grade's assertion on its bad input (`grade-assert-bad`), the period check on its bad input (`grade-period-bad`), synthesis with a held register name that selects no flip-flop (`grade-held-bad`) and with a Booth module that holds no multiplier (`grade-booth-bad`), the unit benches, the four-state simulation of the RTL in Icarus and its failure on a bad input, and the proof of the surviving tap mutant and its failure on a bad input; and synthesis through detailed placement, the floorplan and scan check (and its failure on a bad input), `signoff run --early` on the placed database, and the scan shift simulation on the placed netlist (and its failure on a bad chain description) |
 | `make signoff` | from a clean checkout, release 1.0: the flow to GDS, sign-off's timing of it, the hold ECO, the full sign-off run on the ECO's database, our own checks with their bad inputs, and the hand-off views, their check and the crossing table; then release 1.1: the synthesis of the patched RTL (beside the flow), the swap_irq ECO on release 1.0's database, its full sign-off, our own checks on its database and its hand-off; then release 1.2: its sign-off, our own checks, its hand-off and the capture analysis; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_CORES` sets sign-off's threads; 250 minutes at `SIGNOFF_CORES=10` in clean4. It does not build the 1.2 GHz grade, whose chain is `make grade-1200` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit benches of the actuator, capture, engine and control units; `make r14-unit` runs the capture unit's bench with the alignment filter's cases and the FIFO margin runs on release 1.4's copy |
@@ -390,7 +404,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
-| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src, release 1.4's with the grade's RTL patch), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad`, `grade-held-bad` are the bad inputs of the assertion, the period check, the ECO's annotation check and the held registers' selection in synthesis |
+| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src, release 1.4's with the grade's RTL patch), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad`, `grade-held-bad`, `grade-booth-bad` are the bad inputs of the assertion, the period check, the ECO's annotation check, the held registers' selection and the Booth modules' selection in synthesis |
 | `make r14-src`, `r14-gds`, `r14-flow-timing`, `r14-eco`, `r14-eco-bad`, `r14-signoff`, `r14-release`, `r14-own`, `r14-crossings`, `r14-cap-analysis`, `r14-handoff`, `r14-paths`, `r14-bench`, `r14-lane` | release 1.4, release 1.1's function with the corrected observation FIFO flush and engine reset and the loop alignment filter, laid out again from RTL at 1.0625 GHz as a drop-in for release 1.1: its sources (build/release_1_4/src, the patches in eco/release_1_4/ and then eco/loop_align/ on release 1.1's patched copy, with a copy of the capture unit's bench and the models), then the grade's targets of the same names at the 1.0625 GHz constraints and eight threads, in build/release_1_4, build/signoff/release_1_4, build/views_release_1_4 and doc/release_1_4/; `r14-lane` is the flow, its timing and the ECO with its bad input |
 | `make release-1-4` | both levels from one commit: release 1.0 and 1.1 rebuilt beside the grade's lane, the pin table check, release 1.4's lane beside the grade's sign-off and checks, then release 1.4's sign-off, own checks, hand-off, crossing table and capture analysis, with a log for each step and a summary in build/release_1_4/logs; at most 14 threads at a time with the default `SIGNOFF_CORES` |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
