@@ -66,8 +66,22 @@ release\_  c793aae +         1.2 GHz grade of release    +47.0      0           
 14_2       swap_irq +        1.4, four registers held:                           (func FF)                   2,468 macros
 (1.2 GHz)  release_1_4 +     flow, ECO, PASS with
            grade_1200        --release
+align1     c793aae +         eight-tap alignment         +142.1     0            n/a         n/a       n/a   19,300 with
+(eight     swap_irq +        filter: synthesis at        (place,                                             macros
+taps)      release_1_4 +     65.4%, placement,           SS)                                                 (Yosys)
+           loop_align        stopped at the clock tree
+align1     c793aae +         release 1.4 at 1.0625 GHz   +27.8      0            +11.4       0         0     16,092 cells,
+(1.0625    swap_irq +        with the six-tap                                    (shift FF)                  2,468 macros
+GHz)       release_1_4 +     alignment filter: flow,
+           loop_align        ECO, PASS with --record
+align1     c793aae +         1.2 GHz grade with the      +3.0 (ECO  0            +6.2 (ECO   0         2     n/a
+(1.2 GHz)  swap_irq +        filter: flow, ECO stopped   estimate)               estimate)
+           release_1_4 +     in its last route at 2
+           loop_align +      router violations; not
+           grade_1200        signed off
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
 Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) ``grade1.rst`` (the grade's first full run) ``grade2.rst`` (the grade from one commit, signed off) ``release14_1.rst`` (release 1.4 at both levels) and ``release14_2.rst`` (release 1.4 again at both levels, with the
-registers that synthesis merged held, signed off). The synthesis before these runs, with the first engine (about 59,600 cells for
+registers that synthesis merged held, signed off) and ``align1.rst`` (release 1.4 with the loop alignment filter, its
+eight-tap first synthesis and the six-tap layout of both levels). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

@@ -341,8 +341,9 @@ the chain, since they build the `[frozen]` start; no earlier script is left unus
 
 ![Routed release 1.4 at 1.0625 GHz with the alignment filter, run align1](runs/align1_layout.png)
 
-The 1.0625 GHz figures come from the run align1 (runs/align1.rst), built from the design, flow and configuration files
-of `A1COMMIT`: one full sign-off run with `--record`, which wrote the record's rows. The grade's column is run
+The 1.0625 GHz figures come from the run align1 (runs/align1.rst), laid out from the RTL and flow files of `8a6fef6`
+and signed off with the bench and configuration files of `a5ab848` (the commits between them change the models, the
+unit and top-level benches and documents only): one full sign-off run with `--record`, which wrote the record's rows. The grade's column is run
 release14_2's, before the alignment filter, since the grade with the filter is not yet signed off (see Open below).
 
 | Target (specification) | Limit | 1.0625 GHz (align1) | 1.2 GHz grade (release14_2, no filter) |
@@ -370,13 +371,20 @@ Sign-off, in run align1:
   pairs every register; 1,088 of 28,321 compare points (the engine's rotator and the filter's products among them) rest
   on 64 random runs of 20,000 cycles, without a difference. The mutant run leaves the known survivor, bit 0 of the tap's
   interpolation sum stuck at 0, which `make formal-tap` proves equivalent. Coverage is 97.9% of lines and 96.8% of
-  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4, HANDOFF_R14.
+  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4. The hand-off (`make r14-handoff`) had written the views and passed its period checks, and was
+  at its views check when this run's session ended, so it is not complete.
 
 Open:
 - The 1.2 GHz grade with the alignment filter is laid out (run align1: flow without overflow and with 0 router
-  violations, ECO from setup -13.2 ps to +3.0 ps) but not signed off: GRADE_OPEN. Its last signed-off database is
+  violations, ECO from setup -13.2 ps to +3.0 ps) but not signed off: the ECO's router, routing every net again after
+  the hold repair of mode shift, was still at 2 metal spacing violations on M3 after 43 iterations when this run's
+  session ended, so no sign-off ran. Its last signed-off database is
   release14_2's, without the filter.
-- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run.
+- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run, and its
+  hand-off is not complete (above).
+- Local CI was not run on these commits. The steps that the change touches ran by hand: `make r14-unit`,
+  `r14-assert-bad`, `grade-held-bad`, `grade-booth-bad`, the four-state simulation of release 1.4's sources, and the bench
+  of both levels through `signoff run ... --only lock,design,bench`.
 - Release 1.4 starts at 60.9% of the core against the specification's 52% (signoff/pending).
 - The top-level bench's runs take about 47 s together unloaded (67 s on the loaded machine), over the 40 s that sign-off
   advises; the `capture` run carries the three cold starts, since sign-off allows twelve runs.
