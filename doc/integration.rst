@@ -668,7 +668,8 @@ values keep the plain decimated reference of release 1.1, and it must run the fi
 for the predistortion to work at any loop delay. clk_obs must come from clk_root's reference (section Clocks).
 Everything inside the outline is new, so the SoC takes a new set of views and must time the block again. The rules of the sections above
 hold as they stand; the figures in sections Release 1.1, Release 1.2 and 1.2 GHz grade are those of release 1.1 and of
-run grade2, and this section gives release 1.4's (run release14_2).
+run grade2. The tables below are of run release14_2, before the alignment filter, and are not yet renewed for the
+filter's layout (run align1, whose 1.0625 GHz level is signed off and whose grade is not).
 
 =========================== ============================================== ==============================================
 Item                        1.0625 GHz grade                               1.2 GHz grade
