@@ -157,9 +157,10 @@ mutant run leaves the known survivor (the tap's interpolation sum, bit 0), which
 Own checks, crossing table and capture analysis ran on this run's export and extraction while the run went on:
 ``make r14-own`` 10 of 10 (skew at SS 31.0 / 61.3 / 45.9 / 17.9 ps; at crossing registers 47.3 and 32.2 ps; late
 insertion 320.8 / 333.9 / 349.1 ps; hold buffers 2.19% of cell area; SLVT 1.62% of cells; scan shift through all
-eight chains), ``make r14-crossings`` 2 of 2 and ``make r14-cap-analysis`` 4 of 4. The hand-off (``make r14-handoff``)
-wrote the views and passed its period check and its bad input, and was at the views check when the session ended; it
-is not complete, and ``make r14-paths`` did not run.
+eight chains), ``make r14-crossings`` 2 of 2 and ``make r14-cap-analysis`` 4 of 4. The hand-off (``make r14-handoff``,
+07:31 to 08:12) passed 7 of 8 steps and failed views-doc, whose arc table finds no setup arc of scan_in[4] to clk_root
+in the Liberty models at SS, TT and FF (``FAIL SS scan_in[4] setup clk_root: the model's arc is missing``); the cause
+is not yet read. ``make r14-paths`` did not run.
 
 The 1.2 GHz grade
 -----------------
@@ -174,7 +175,7 @@ Checks not run or left open
 ---------------------------
 
 * The grade with the filter is not signed off in this run (above).
-* No ``--release`` run of release 1.4 at 1.0625 GHz compared the new record.
+* No ``--release`` run of release 1.4 at 1.0625 GHz compared the new record; its hand-off fails views-doc (above).
 * ``make release-1-4`` was not run as one chain; the build of release14_2 gave release 1.0's and 1.1's databases.
 * The bench's runs take more than the 40 s that sign-off advises.
 * The steady state after a second fit, where the filter's error rises to about that of a 0.005-sample misalignment

@@ -371,8 +371,10 @@ Sign-off, in run align1:
   pairs every register; 1,088 of 28,321 compare points (the engine's rotator and the filter's products among them) rest
   on 64 random runs of 20,000 cycles, without a difference. The mutant run leaves the known survivor, bit 0 of the tap's
   interpolation sum stuck at 0, which `make formal-tap` proves equivalent. Coverage is 97.9% of lines and 96.8% of
-  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4. The hand-off (`make r14-handoff`) had written the views and passed its period checks, and was
-  at its views check when this run's session ended, so it is not complete.
+  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4. The hand-off (`make r14-handoff`) passed 7 of 8
+  steps (views, period checks, views check and model QA with their bad inputs) and failed views-doc: the Liberty models
+  lack the setup arc of scan_in[4] to clk_root at SS, TT and FF, so doc/release_1_4/views.rst still describes run
+  release14_2's views.
 
 Open:
 - The 1.2 GHz grade with the alignment filter is laid out (run align1: flow without overflow and with 0 router
@@ -380,8 +382,8 @@ Open:
   the hold repair of mode shift, was still at 2 metal spacing violations on M3 after 43 iterations when this run's
   session ended, so no sign-off ran. Its last signed-off database is
   release14_2's, without the filter.
-- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run, and its
-  hand-off is not complete (above).
+- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run, its hand-off
+  fails views-doc (above), and `make r14-paths` did not run.
 - Local CI was not run on these commits. The steps that the change touches ran by hand: `make r14-unit`,
   `r14-assert-bad`, `grade-held-bad`, `grade-booth-bad`, the four-state simulation of release 1.4's sources, and the bench
   of both levels through `signoff run ... --only lock,design,bench`.
