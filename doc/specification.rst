@@ -186,11 +186,14 @@ inside the engine's rate.
 Convergence
 ~~~~~~~~~~~
 
-The loop is checked end to end against a power amplifier model with memory at two-sample spacing. The testbench requires
-three figures from one fit. On the fitted rows, the engine's coefficients must bring the residual at least 20 dB (a factor
-of 100 in power) below the uncorrected residual, and must come within -40 dB of a float fit of the same rows. At the
-amplifier output, the tables swapped in by that fit must reduce the normalized error against the transmitted signal by at
-least 6 dB. The float reference model/loop.py computes the same figures for three and four taps.
+The loop is checked end to end against a power amplifier model with memory at two-sample spacing. Three figures are
+required from one fit of at least 300 rows with FORGET_K 15, for every realization of the test signal. On the fitted
+rows, the engine's coefficients must bring the residual at least 20 dB (a factor of 100 in power) below the uncorrected
+residual, and must come within -40 dB of a float fit of the same rows. At the amplifier output, the tables swapped in
+by that fit must reduce the normalized error against the transmitted signal by at least 6 dB. A fit of fewer rows sees
+few samples at high amplitude, where its fifth-order terms can extrapolate poorly: for some realizations the error then
+falls by less than 6 dB while the residual stays far below the uncorrected one. The float reference model/loop.py
+computes the same figures for three and four taps.
 
 The residual, the uncorrected residual and the distance to the float fit are sums over the N fitted rows, with row n
 weighted by lambda^(N-1-n) (lambda = 1 - 2^-FORGET_K), and each is taken relative to the weighted sum of ``|d|^2``.
@@ -218,7 +221,9 @@ interpolated between the clk_root samples as a band-limited signal. The testbenc
 starts of the loop after the firmware alignment at receiver latencies of 41, 40.5 and 41.37 clk_root samples (an odd
 number, a half and an arbitrary fraction), with clk_obs at exactly half the clk_root rate, and its ``workload`` run fits
 at a whole even delay. The float reference (``python3 model/loop.py alignment``) runs whole, half, quarter, eighth and
-other fractional delays for three and four taps.
+other fractional delays for three and four taps. Both check the three figures on fixed realizations of the test signal
+with fewer rows than the rule's 300: 150 rows with FORGET_K 15 in the cold starts and the float reference, and 128 rows
+with FORGET_K 8 in the ``workload`` run.
 
 Units
 -----
