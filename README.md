@@ -69,9 +69,11 @@ Open, each listed in `signoff/pending` or in `runs/`:
 - the 1.2 GHz grade, `sardoal_dpd_1200`, is signed off (`SIGNOFF PASS` with `--release`, run grade2) and released as
   1.3; what stays open about it is in the section 1.2 GHz grade below
 - release 1.4 corrects the observation FIFO's flush and CONTROL.engine_reset at a refill end and aligns the reference
-  to each observation sample to a fraction of a clk_root sample (the loop alignment filter), at both levels; with the
-  filter, the 1.0625 GHz level is signed off (`SIGNOFF PASS sardoal_dpd_1_4`, run align1) and the 1.2 GHz grade is laid
-  out but not yet signed off; what stays open about it is in section Release 1.4
+  to each observation sample to a fraction of a clk_root sample (the loop alignment filter), at both levels. Release
+  1.4 is not signed off: it starts at 60.9% of the fixed core against the specification's 52% at the start, a miss
+  listed in signoff/pending; a design with a miss standing there is not signed off, whatever the sign-off command's
+  verdict. That verdict on its 1.0625 GHz level is `SIGNOFF PASS sardoal_dpd_1_4` (run align1); what stays open is in
+  section Release 1.4
 
 ## Hand-off
 
@@ -365,7 +367,8 @@ release14_2's, before the alignment filter, since the grade with the filter is n
 | Utilization at start | 52% | 60.9% (signoff/pending) | 52.5% |
 | Placed cells, cell area | size check | 128,181; 16,092.3 um2 (129,554 synthesized) | 108,937; 13,622.3 um2 |
 
-Sign-off, in run align1:
+Release 1.4 is not signed off while its start utilization stands in signoff/pending. The sign-off command's verdicts,
+in run align1:
 - 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --record` ends
   `SIGNOFF PASS sardoal_dpd_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Its rtl check
   pairs every register; 1,088 of 28,321 compare points (the engine's rotator and the filter's products among them) rest
