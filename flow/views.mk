@@ -172,6 +172,7 @@ arcs_session = mkdir -p $(VIEWS_WORK) && \
   ARCS_CORNER=$(call views_upper,$(1)) ARCS_LIBERTY='$(views_libs_$(1))' ARCS_MODEL=$(VIEWS_DIR)/$(VIEWS_FUNC_NAME)_$(1).lib \
   ARCS_SDC=$(VIEWS_DIR)/$(VIEWS_NAME)_func_$(1).sdc ARCS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v \
   ARCS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME).spef ARCS_OUT=$(VIEWS_WORK)/arcs_$(1).tsv ARCS_AXI=$(VIEWS_AXI) \
+  ARCS_CHAINS=$(VIEWS_DIR)/$(VIEWS_NAME)_scan_chains.txt \
   sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(FLOW_ROOT)/scripts/compare_arcs.tcl \
   > $(VIEWS_WORK)/arcs_$(1).log 2>&1
 

@@ -25,7 +25,37 @@ set arcs {
   {pt_out_data[0] east output clk_root clk_root present}
   {obs_in_data[8] north setup clk_obs clk_obs present}
   {obs_in_data[8] north hold clk_obs clk_obs present}
-  {scan_in[4] south setup clk_root clk_root present}
+}
+# A scan input has a func arc to clk_root only where its chain's first flop is clocked by clk_root:
+# the model writer relates no arc to clk_div2 or clk_div4. The row takes scan_in[4], as the views of
+# release 1.0 did, or else the lowest chain that starts on a clk_root flop (the scan chain file).
+proc scan_sample {file} {
+  set starts [dict create]
+  foreach line [split [file_text $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is integer -strict [lindex $line 0]] ||
+        ![string is integer -strict [lindex $line 1]]} {
+      error "compare_arcs: unread line in $file: $line"
+    }
+    lassign $line chain position instance domain
+    if {$position == 0} {
+      dict set starts $chain $domain
+    }
+  }
+  if {[dict exists $starts 4] && [dict get $starts 4] eq "clk_root"} {
+    return 4
+  }
+  foreach chain [lsort -integer [dict keys $starts]] {
+    if {[dict get $starts $chain] eq "clk_root"} {
+      return $chain
+    }
+  }
+  error "compare_arcs: no chain in $file starts on a clk_root flop"
+}
+if {![info exists ::env(ARCS_DOC)]} {
+  lappend arcs [list "scan_in\[[scan_sample [setting ARCS_CHAINS]]\]" south setup clk_root clk_root present]
 }
 if {[info exists ::env(ARCS_AXI)] && $::env(ARCS_AXI) ne ""} {
   lappend arcs {axi_wdata[0] south setup clk_root clk_div2 present} {axi_wdata[0] south hold clk_root clk_div2 present} \
