@@ -250,6 +250,12 @@ GRADE_ECO_SETUP_MARGIN ?= 0
 GRADE_ECO_SLEW_MARGIN ?= 25
 GRADE_ECO_FUNC_HOLD_MARGIN ?= 5
 GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
+# Release 1.4's last route ended clean within 64 of the router's iterations. The grade's, in run
+# align1, was at 2 metal-spacing violations on M3 from iteration 19 to 43: it stops at 24 and the
+# repair stage routes the nets at those violations, and those on cells within 1 um, again.
+GRADE_ECO_ROUTE_ITER ?= $(if $(filter grade_1200,$(GRADE_LEVEL)),24,64)
+GRADE_REPAIR_REACH ?= 1.0
+GRADE_REPAIR_MAX_PINS ?= 16
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
   SARDOAL_GRADE=$(GRADE_SPEED) SARDOAL_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   ECO_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl ECO_REPORTS=$(GRADE_ECO_REPORTS) \
@@ -267,10 +273,10 @@ grade_eco_func = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_FUNC_HOLD_MARGIN) ECO_ROUT
   ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/func/FF/sta.tcl \
   ECO_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_func.odb \
   ECO_TOUCHED=$(GRADE_ECO_REPORTS)/func_nets.txt
-grade_eco_shift = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_SHIFT_HOLD_MARGIN) ECO_ROUTE=1 \
+grade_eco_shift = ECO_KIND=hold ECO_MARGIN=$(GRADE_ECO_SHIFT_HOLD_MARGIN) ECO_ROUTE=1 ECO_ROUTE_ITER=$(GRADE_ECO_ROUTE_ITER) \
   ECO_DATABASE=$(GRADE_ECO_RESULTS)/6_0_func.odb ECO_CHANGED_NETS=$(GRADE_ECO_REPORTS)/func_nets.txt \
   ECO_SPEF=$(GRADE_FLOW_SIGNOFF)/parasitics/FF.spef ECO_STA_TCL=$(GRADE_FLOW_SIGNOFF)/timing/shift/FF/sta.tcl \
-  ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
+  ECO_SDC=$(FLOW_ROOT)/flow/sdc/shift.sdc ECO_OUT=$(GRADE_ECO_RESULTS)/6_0_shift.odb \
   ECO_TOUCHED=$(GRADE_ECO_REPORTS)/eco_nets.txt ECO_PIN_TABLE=$(GRADE_DIR)/pins.tcl
 
 .PHONY: grade-eco grade-eco-bad
@@ -279,7 +285,27 @@ grade-eco:
 	rm -f $(GRADE_ECO_RESULTS)/6_0_*.odb $(GRADE_ECO_RESULTS)/6_1_fill.odb
 	$(call grade_eco_session,$(grade_eco_setup),6_0_setup)
 	$(call grade_eco_session,$(grade_eco_func),6_0_func)
+	$(MAKE) --no-print-directory grade-eco-route
+
+# The ECO's last two sessions: hold in mode shift with the block routed again, and the repair of any
+# violations that the router left (flow/eco/route_repair.tcl), which writes the fill database.
+.PHONY: grade-eco-route grade-eco-repair
+grade-eco-route:
+	test -f $(GRADE_ECO_RESULTS)/6_0_func.odb
+	rm -f $(GRADE_ECO_RESULTS)/6_0_shift.odb $(GRADE_ECO_RESULTS)/6_1_fill.odb $(GRADE_ECO_REPORTS)/eco_route_drc.rpt
 	$(call grade_eco_session,$(grade_eco_shift),6_0_shift)
+	$(MAKE) --no-print-directory grade-eco-repair
+
+grade-eco-repair:
+	test -f $(GRADE_ECO_RESULTS)/6_0_shift.odb
+	rm -f $(GRADE_ECO_RESULTS)/6_1_fill.odb $(GRADE_ECO_REPORTS)/repair_drc.rpt
+	mkdir -p $(GRADE_ECO_LOGS) && REPAIR_REACH=$(GRADE_REPAIR_REACH) REPAIR_MAX_PINS=$(GRADE_REPAIR_MAX_PINS) REPAIR_DRC=$(GRADE_ECO_REPORTS)/eco_route_drc.rpt \
+	  REPAIR_DATABASE=$(GRADE_ECO_RESULTS)/6_0_shift.odb REPAIR_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
+	  REPAIR_REPORT=$(GRADE_ECO_REPORTS)/repair_drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/route_repair.tcl \
+	  > $(GRADE_ECO_LOGS)/6_0_repair.log 2>&1; status=$$?; grep '^REPAIR' $(GRADE_ECO_LOGS)/6_0_repair.log; test $$status -eq 0
+	if test -f $(GRADE_ECO_REPORTS)/repair_drc.rpt; then ! grep -m3 'violation type' $(GRADE_ECO_REPORTS)/repair_drc.rpt; fi
 	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
 	$(GRADE_MAKE) FLOW_VARIANT=$(GRADE_ECO_VARIANT) do-6_report do-gds
 	$(call grade_period,../$(GRADE_ECO_VARIANT)/6_1_fill.sdc)

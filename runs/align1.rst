@@ -168,7 +168,7 @@ The 1.2 GHz grade
 The grade's flow ran without overflow and ended with 0 router violations, and its ECO repaired setup from -13.2 ps
 (pt_in_data[111], input budget) to +3.0 ps, hold in mode func from -5.2 ps to +6.2 ps and hold in mode shift from
 -17.1 ps (28 misses) to +15.0 ps, in the ECO's own timing (estimates). Its last session routes every net again; that
-route went from 46,365 violations to 2 (metal spacing on M3) by the fifth iteration and was still at 2 after 43
+route went from 46,365 violations to 2 (metal spacing on M3) by the 19th iteration and was still at 2 after 43
 iterations when the session ended, so the grade has no final database and no sign-off in this run.
 
 Checks not run or left open

@@ -3,7 +3,8 @@
 # result, with sign-off's extraction, and stops before timing anything if the extraction leaves a
 # loaded net of the database without wires. A later session lists the nets that the earlier ones
 # changed (ECO_CHANGED_NETS): those carry no extraction and are timed without wire. The last session
-# (ECO_ROUTE = 1) routes the block again and writes the variant's fill database.
+# (ECO_ROUTE = 1) routes the block again in at most ECO_ROUTE_ITER of the router's iterations, and
+# flow/eco/route_repair.tcl then takes any violations that are left.
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "grade_eco: $name is not set"
@@ -281,7 +282,8 @@ foreach net [$block getNets] {
   incr signal_nets
 }
 puts "ECO: $signal_nets nets to route again"
-detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [setting ECO_REPORTS]/eco_route_drc.rpt -droute_end_iter [setting ECO_ROUTE_ITER] \
+  -verbose 1
 
 filler_placement [setting FILL_CELLS]
 global_connect
