@@ -482,7 +482,10 @@ if {$mode ne "func"} {
       fail $check "$unclassified paths of the class queries are in no class"
     }
 
-    # The class queries must give each endpoint the worst slack of the full enumeration.
+    # The class queries must give each endpoint the worst slack of the full enumeration, within 1 fs: the
+    # timer keeps times in single precision, whose step between 1.86 and 3.7 ns is 0.222 fs, and two
+    # queries of one path can sum its delays in another order (release 1.4's func SS, run align1: one
+    # endpoint 0.222 fs apart).
     set covered [dict create]
     dict for {class ends} $slacks {
       dict for {name slack} $ends {
@@ -502,10 +505,11 @@ if {$mode ne "func"} {
         if {$missed <= 10} {
           fail $check "endpoint $name ([ps $slack] ps) is reached by no class query"
         }
-      } elseif {abs([dict get $covered $name] - $slack) > 1e-16} {
+      } elseif {abs([dict get $covered $name] - $slack) > 1e-15} {
         incr missed
         if {$missed <= 10} {
-          fail $check "endpoint $name: worst [ps $slack] ps, [ps [dict get $covered $name]] ps in its classes"
+          fail $check [format "endpoint %s: worst %s ps, %s ps in its classes (%+.4f fs apart)" $name [ps $slack] \
+            [ps [dict get $covered $name]] [expr {([dict get $covered $name] - $slack) * 1e15}]]
         }
       }
     }
