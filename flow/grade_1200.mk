@@ -254,6 +254,10 @@ GRADE_ECO_SHIFT_HOLD_MARGIN ?= 15
 # align1, was at 2 metal-spacing violations on M3 from iteration 19 to 43: it stops at 24 and the
 # repair stage routes the nets at those violations, and those on cells within 1 um, again.
 GRADE_ECO_ROUTE_ITER ?= $(if $(filter grade_1200,$(GRADE_LEVEL)),24,64)
+# The ECO's sessions run alone, so the grade's take twelve threads (its full route took 17 minutes an
+# iteration at six); release 1.4's keep the eight of run align1. A session's result holds at its
+# thread count.
+GRADE_ECO_CORES ?= $(if $(filter grade_1200,$(GRADE_LEVEL)),12,$(GRADE_CORES))
 GRADE_REPAIR_REACH ?= 1.0
 GRADE_REPAIR_MAX_PINS ?= 16
 grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_ECO_LOGS) && \
@@ -261,7 +265,7 @@ grade_eco_session = mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(GRADE_E
   ECO_RC=$(FLOW_ROOT)/flow/hooks/layer_rc.tcl ECO_REPORTS=$(GRADE_ECO_REPORTS) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(ECO_FILL_CELLS)' $(1) \
-  openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/grade_eco.tcl \
+  openroad -exit -no_init -no_splash -threads $(GRADE_ECO_CORES) $(FLOW_ROOT)/flow/eco/grade_eco.tcl \
   > $(GRADE_ECO_LOGS)/$(2).log 2>&1; status=$$?; grep '^ECO' $(GRADE_ECO_LOGS)/$(2).log; test $$status -eq 0
 GRADE_ECO_EXPORT = $(GRADE_FLOW_SIGNOFF)/layout/final.odb
 grade_eco_setup = ECO_KIND=setup ECO_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(GRADE_ECO_SLEW_MARGIN) ECO_ROUTE=0 \
@@ -303,7 +307,7 @@ grade-eco-repair:
 	  REPAIR_DATABASE=$(GRADE_ECO_RESULTS)/6_0_shift.odb REPAIR_OUT=$(GRADE_ECO_RESULTS)/6_1_fill.odb \
 	  REPAIR_REPORT=$(GRADE_ECO_REPORTS)/repair_drc.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  openroad -exit -no_init -no_splash -threads $(GRADE_CORES) $(FLOW_ROOT)/flow/eco/route_repair.tcl \
+	  openroad -exit -no_init -no_splash -threads $(GRADE_ECO_CORES) $(FLOW_ROOT)/flow/eco/route_repair.tcl \
 	  > $(GRADE_ECO_LOGS)/6_0_repair.log 2>&1; status=$$?; grep '^REPAIR' $(GRADE_ECO_LOGS)/6_0_repair.log; test $$status -eq 0
 	if test -f $(GRADE_ECO_REPORTS)/repair_drc.rpt; then ! grep -m3 'violation type' $(GRADE_ECO_REPORTS)/repair_drc.rpt; fi
 	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
