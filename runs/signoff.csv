@@ -16,23 +16,38 @@ sardoal_dpd,setup_slack_ns,0.03569
 sardoal_dpd,synth_cells,108190
 sardoal_dpd,timed_endpoints,34599
 sardoal_dpd,wire_length_um,513237
+sardoal_dpd_1200,bench_align0_delay_samples,33
+sardoal_dpd_1200,bench_align0_filter_settings,1
+sardoal_dpd_1200,bench_align0_fit_gain_db,31.2
+sardoal_dpd_1200,bench_align0_float_distance_db,-79.7
+sardoal_dpd_1200,bench_align0_nmse_gain_db,27.6
+sardoal_dpd_1200,bench_align1_delay_samples,32.5
+sardoal_dpd_1200,bench_align1_filter_settings,1
+sardoal_dpd_1200,bench_align1_fit_gain_db,30.5
+sardoal_dpd_1200,bench_align1_float_distance_db,-77.5
+sardoal_dpd_1200,bench_align1_nmse_gain_db,24
+sardoal_dpd_1200,bench_align2_delay_samples,33.37
+sardoal_dpd_1200,bench_align2_filter_settings,1
+sardoal_dpd_1200,bench_align2_fit_gain_db,31.4
+sardoal_dpd_1200,bench_align2_float_distance_db,-77
+sardoal_dpd_1200,bench_align2_nmse_gain_db,19.6
 sardoal_dpd_1200,bench_engine_cycles_per_row,224
 sardoal_dpd_1200,bench_forward_latency_cycles,13
 sardoal_dpd_1200,bench_passthrough_latency_cycles,2
 sardoal_dpd_1200,bench_tx_samples_per_cycle,1
-sardoal_dpd_1200,cell_area_um2,13622.3
+sardoal_dpd_1200,cell_area_um2,16114.5
 sardoal_dpd_1200,core_area_um2,29594
 sardoal_dpd_1200,die_area_um2,31120.1
 sardoal_dpd_1200,excepted_endpoints,192
 sardoal_dpd_1200,exceptions,14
-sardoal_dpd_1200,hold_slack_ns,0.010279
+sardoal_dpd_1200,hold_slack_ns,0.012046
 sardoal_dpd_1200,max_delays_ns,0.833
 sardoal_dpd_1200,period_ns,0.833333
-sardoal_dpd_1200,power_mw,56.4131
-sardoal_dpd_1200,setup_slack_ns,0.046988
-sardoal_dpd_1200,synth_cells,108613
-sardoal_dpd_1200,timed_endpoints,52039
-sardoal_dpd_1200,wire_length_um,511074
+sardoal_dpd_1200,power_mw,59.9751
+sardoal_dpd_1200,setup_slack_ns,0.005279
+sardoal_dpd_1200,synth_cells,129769
+sardoal_dpd_1200,timed_endpoints,56665
+sardoal_dpd_1200,wire_length_um,647801
 sardoal_dpd_1_4,bench_align0_delay_samples,33
 sardoal_dpd_1_4,bench_align0_filter_settings,1
 sardoal_dpd_1_4,bench_align0_fit_gain_db,31.2
