@@ -668,8 +668,8 @@ values keep the plain decimated reference of release 1.1, and it must run the fi
 for the predistortion to work at any loop delay. clk_obs must come from clk_root's reference (section Clocks).
 Everything inside the outline is new, so the SoC takes a new set of views and must time the block again. The rules of the sections above
 hold as they stand; the figures in sections Release 1.1, Release 1.2 and 1.2 GHz grade are those of release 1.1 and of
-run grade2. The tables below are of run release14_2, before the alignment filter, and are not yet renewed for the
-filter's layout (run align1, whose 1.0625 GHz level is signed off and whose grade is not).
+run grade2. The tables below are of the layouts with the alignment filter: run align1 at 1.0625 GHz and run align2 for
+the 1.2 GHz grade.
 
 =========================== ============================================== ==============================================
 Item                        1.0625 GHz grade                               1.2 GHz grade
@@ -686,21 +686,23 @@ The flush adds synchronizers and registers on clk_obs and clk_div2, and both flo
 placement, so the test program must take the chain file of the views it uses (``*_scan_chains.txt``). The protocol of
 section Scan and of release 1.2's scan capture does not change.
 
-=====  ========  ============================  ===========================  ===========================================
-Chain  Domain    Length, 1.0625 GHz            Length, 1.2 GHz              scan_out against scan_in (1.0625, 1.2 GHz)
-=====  ========  ============================  ===========================  ===========================================
-0      clk_div2  1,228 (release 1.1: 1,222)    1,228                        true, true
-1      clk_div4  1,238                         1,238                        true, true
-2      clk_div4  1,239 (1,238)                 1,239                        inverted, inverted
-3      clk_div4  1,239                         1,239                        inverted, inverted
-4      clk_root  1,024                         1,025                        true, inverted
-5      clk_root  1,025 (1,024)                 1,025                        inverted, inverted
-6      clk_root  1,025                         1,025                        inverted, inverted
-7      clk_obs   291 (280)                     291                          inverted, inverted
-=====  ========  ============================  ===========================  ===========================================
+=====  ========  ==================  =================  ===========================================
+Chain  Domain    Length, 1.0625 GHz  Length, 1.2 GHz    scan_out against scan_in (1.0625, 1.2 GHz)
+=====  ========  ==================  =================  ===========================================
+0      clk_div2  983                 983                inverted, inverted
+1      clk_div2  984                 984                true, true
+2      clk_div4  1,238               1,238              true, true
+3      clk_div4  1,239               1,239              inverted, inverted
+4      clk_div4  1,239               1,239              inverted, inverted
+5      clk_root  1,553               1,553              inverted, inverted
+6      clk_root  1,553               1,554              inverted, true
+7      clk_obs   291                 291                inverted, inverted
+=====  ========  ==================  =================  ===========================================
 
-Every chain holds a new order against release 1.1 at either grade. The 1.2 GHz grade's one new register,
-engine_active_q, is at chain 4, position 187.
+The alignment filter adds registers on clk_div2 and clk_root, and the chains are balanced again: clk_div2 now has two
+chains (0 and 1) and clk_root two (5 and 6), where release 1.1 had one and three, and every chain holds a new order
+against release 1.1 at either grade. The 1.2 GHz grade's one new register,
+engine_active_q, is at chain 5, position 148.
 
 Figures of the 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,18 +710,20 @@ Figures of the 1.2 GHz grade
 ``make grade-figures GRADE_FIGURES_RELEASED=build/signoff/release_1_4`` (with the chain file and bad database of
 release 1.4's flow, ``GRADE_FIGURES_RELEASED_CHAINS`` and ``GRADE_FIGURES_BAD_ODB``) gives the tables of section 1.2 GHz
 grade on release 1.4's databases, with release 1.4 at 1.0625 GHz as the released grade. The budgets are those of that
-section. Every port now meets the 1.0625 GHz budget too: pt_in, which missed it by 20.9 ps in grade2, has +12.2 ps.
+section. Every port meets the grade's budgets; pt_in, at +5.3 ps, does not meet the 1.0625 GHz budget (-52.0 ps), so a
+SoC that gives the grade's block the budgets of the 1.0625 GHz grade must keep pt_in_data's input delay within the
+grade's.
 
 ===========================  ==============  ========================  ======  ======  ===========
-Ports (release14_2)          Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
+Ports (align2)               Setup, SS (ps)  At 1.0625 GHz budget, SS  TT      FF      Hold, worst
 ===========================  ==============  ========================  ======  ======  ===========
-tx_in_data, tx_in_valid      +168.7          +122.9                    +212.2  +258.0  +16.4
-pt_in_data, pt_in_valid      +69.4           +12.2                     +112.8  +166.1  +10.3
-dac_out_data, dac_out_valid  +190.5          +136.7                    +204.4  +237.7  +43.6
-pt_out_data, pt_out_valid    +173.9          +116.7                    +170.8  +202.6  +60.5
-obs_in_data, obs_in_valid    +485.2          +399.4                    +550.1  +629.6  +41.2
-AXI4-Lite inputs             +383.0          +285.7                    +448.1  +519.8  +53.3
-AXI4-Lite outputs and irq    +679.3          +582.0                    +641.8  +674.6  +26.1
+tx_in_data, tx_in_valid      +166.0          +120.2                    +210.6  +255.6  +13.5
+pt_in_data, pt_in_valid      +5.3            -52.0                     +62.0   +119.2  +18.7
+dac_out_data, dac_out_valid  +135.7          +81.9                     +169.9  +217.4  +55.3
+pt_out_data, pt_out_valid    +147.8          +90.6                     +152.9  +189.8  +53.6
+obs_in_data, obs_in_valid    +509.7          +423.9                    +564.9  +639.4  +23.6
+AXI4-Lite inputs             +237.4          +140.1                    +327.2  +427.9  +48.8
+AXI4-Lite outputs and irq    +663.8          +566.5                    +628.8  +662.9  +23.4
 ===========================  ==============  ========================  ======  ======  ===========
 
 The observation FIFO's synchronizers, in the form and with the assumed tau and aperture of section Observation FIFO
@@ -729,15 +733,15 @@ synchronizers; the 1.0625 GHz rows are release 1.4's database at that grade, the
 Grade      Crossing                            T_c (ps) t_launch    t_setup    t_r (ps) tau 10 ps    tau 20 ps    tau 50 ps
                                                         (ps)        (ps)
 ========== =================================== ======== =========== ========== ======== ============ ============ ==========
-1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   92.4        11.5       1778.5   9.7e62 years 2.3e24 years 15.7 years
-1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   94.4        11.5       1776.5   7.9e62 years 2.1e24 years 15.1 years
-1.0625 GHz both pointers                                                                4.4e62 years 1.1e24 years 7.71 years
-1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   95.0        10.8       1560.9   2.7e53 years 3.4e19 years 58 days
-1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   101.8       11.1       1553.8   1.3e53 years 2.4e19 years 50.4 days
-1.2 GHz    both pointers                                                                8.9e52 years 1.4e19 years 27 days
+1.0625 GHz write pointer (clk_obs to clk_div2) 1882.4   97.5        11.8       1773.1   5.6e62 years 1.8e24 years 14.1 years
+1.0625 GHz read pointer (clk_div2 to clk_obs)  1882.4   116.9       10.9       1754.6   8.9e61 years 7.1e23 years 9.75 years
+1.0625 GHz both pointers                                                                7.7e61 years 5.1e23 years 5.77 years
+1.2 GHz    write pointer (clk_obs to clk_div2) 1666.7   91.5        10.9       1564.3   3.8e53 years 4.1e19 years 62.1 days
+1.2 GHz    read pointer (clk_div2 to clk_obs)  1666.7   95.8        11.4       1559.5   2.3e53 years 3.2e19 years 56.4 days
+1.2 GHz    both pointers                                                                1.4e53 years 1.8e19 years 29.6 days
 ========== =================================== ======== =========== ========== ======== ============ ============ ==========
 
 The flush handshake's two toggles (flush request and answer) cross through two flops as well; they change once per
 capture command, far less often than the pointers, and are left out of the table. Sign-off's power of the grade at TT
-on the workload run is 56.4 mW at clk_root 833.333 ps, 80.6 mA at 0.7 V for one copy (estimate, typical macro views);
-release 1.4 at 1.0625 GHz reads 49.7 mW. Like every power figure here, they are estimates.
+on the workload run is 60.0 mW at clk_root 833.333 ps, 85.7 mA at 0.7 V for one copy (estimate, typical macro views);
+release 1.4 at 1.0625 GHz reads 52.2 mW (run align1). Like every power figure here, they are estimates.
