@@ -79,9 +79,19 @@ align1     c793aae +         1.2 GHz grade with the      +3.0 (ECO  0           
            release_1_4 +     in its last route at 2
            loop_align +      router violations; not
            grade_1200        signed off
+align2     c793aae +         release 1.4 at 1.0625 GHz   +27.8      0            +11.4       0         0     16,092 cells,
+(1.0625    swap_irq +        on align1's database: PASS                          (shift FF)                  2,468 macros
+GHz)       release_1_4 +     with --release, hand-off
+           loop_align        8 of 8
+align2     c793aae +         1.2 GHz grade with the      +5.3       0            +12.0       0         0     16,114 cells,
+(1.2 GHz)  swap_irq +        filter: ECO's last route                            (func FF)                   2,468 macros
+           release_1_4 +     and repair stage, PASS
+           loop_align +      with --record
+           grade_1200
 =========  ================  ==========================  =========  ===========  ==========  ========  ====  ===============
 
 Records: ``trial2.rst``, ``trial3.rst``, ``trial4.rst``, ``full1.rst``, ``eco1.rst``, ``clean1.rst``, ``swap1.rst``, ``clean2.rst``, ``capture1.rst`` (the capture-mode analysis), ``clean3.rst``, ``clean4.rst``, ``grade_study1.rst`` (the 1.2 GHz grade's timing study) ``grade1.rst`` (the grade's first full run) ``grade2.rst`` (the grade from one commit, signed off) ``release14_1.rst`` (release 1.4 at both levels) and ``release14_2.rst`` (release 1.4 again at both levels, with the
-registers that synthesis merged held, signed off) and ``align1.rst`` (release 1.4 with the loop alignment filter, its
-eight-tap first synthesis and the six-tap layout of both levels). The synthesis before these runs, with the first engine (about 59,600 cells for
+registers that synthesis merged held, signed off) ``align1.rst`` (release 1.4 with the loop alignment filter, its
+eight-tap first synthesis and the six-tap layout of both levels) and ``align2.rst`` (release 1.4's release run and
+hand-off, and the grade's ECO route, repair and sign-off). The synthesis before these runs, with the first engine (about 59,600 cells for
 the engine alone), is recorded in ``doc/design_review.rst`` under DR-18; its placement was not completed.

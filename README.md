@@ -72,8 +72,9 @@ Open, each listed in `signoff/pending` or in `runs/`:
   to each observation sample to a fraction of a clk_root sample (the loop alignment filter), at both levels. Release
   1.4 is not signed off: it starts at 60.9% of the fixed core against the specification's 52% at the start, a miss
   listed in signoff/pending; a design with a miss standing there is not signed off, whatever the sign-off command's
-  verdict. That verdict on its 1.0625 GHz level is `SIGNOFF PASS sardoal_dpd_1_4` (run align1); what stays open is in
-  section Release 1.4
+  verdict. That verdict is `SIGNOFF PASS sardoal_dpd_1_4` on its 1.0625 GHz level (runs align1 and align2, with
+  `--release`) and `SIGNOFF PASS sardoal_dpd_1200` on its 1.2 GHz grade (run align2); what stays open is in section
+  Release 1.4
 
 ## Hand-off
 
@@ -339,64 +340,71 @@ has a partner of its name in the netlist and sign-off's rtl check pairs them all
 as before (both settings are empty there). `make release-1-4` is the chain that rebuilds both levels from one commit.
 The 1.0625 GHz level has its own configuration, signoff/sardoal_dpd_1_4.toml, with the locked limits of release 1.0;
 the grade keeps signoff/sardoal_dpd_1200.toml. The hold ECO of release 1.0 and the swap_irq ECO of release 1.1 stay in
-the chain, since they build the `[frozen]` start; no earlier script is left unused.
+the chain, since they build the `[frozen]` start; no earlier script is left unused. The ECO's last session routes every
+net again; a repair stage then routes the nets at any violations that the router left, with the rest of the wiring
+held (flow/eco/route_repair.tcl; the grade's route in run align2 left two, and release 1.4's route in run align1
+ended clean, before the stage existed).
 
 ![Routed release 1.4 at 1.0625 GHz with the alignment filter, run align1](runs/align1_layout.png)
 
 The 1.0625 GHz figures come from the run align1 (runs/align1.rst), laid out from the RTL and flow files of `8a6fef6`
 and signed off with the bench and configuration files of `a5ab848` (the commits between them change the models, the
-unit and top-level benches and documents only): one full sign-off run with `--record`, which wrote the record's rows. The grade's column is run
-release14_2's, before the alignment filter, since the grade with the filter is not yet signed off (see Open below).
+unit and top-level benches and documents only): one full sign-off run with `--record`, which wrote the record's rows;
+run align2 compared them with `--release`. The grade's figures come from the run align2 (runs/align2.rst): align1's
+flow database of the grade, with the ECO's last route and the repair stage at `fdf53f9`, and one full sign-off run
+with `--record` at `fdf53f9`, which wrote the grade's rows of the record.
 
-| Target (specification) | Limit | 1.0625 GHz (align1) | 1.2 GHz grade (release14_2, no filter) |
+![Routed 1.2 GHz grade of release 1.4 with the alignment filter, run align2](runs/align2_grade_layout.png)
+
+| Target (specification) | Limit | 1.0625 GHz (align1) | 1.2 GHz grade (align2) |
 |---|---|---|---|
-| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +27.8, +163.1, +235.7 ps | +47.0, +170.1, +223.3 ps |
-| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +31.5, +22.6, +12.3 ps | +36.3, +21.8, +10.3 ps |
-| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,076.4 ps or more; hold +15.9, +17.8, +11.4 ps | setup +5,210.3 ps or more; hold +16.7, +15.8, +11.7 ps |
+| Setup slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +27.8, +163.1, +235.7 ps | +5.3, +119.2, +176.5 ps |
+| Hold slack, func (estimate at SS and FF, typical macro views) | at least 0 at SS, TT, FF | +31.5, +22.6, +12.3 ps | +30.5, +22.3, +12.0 ps |
+| Shift and capture (estimate at SS and FF) | at least 0 at SS, TT, FF | setup +5,076.4 ps or more; hold +15.9, +17.8, +11.4 ps | setup +5,063.6 ps or more; hold +28.6, +20.8, +12.1 ps |
 | Drop-in: ports, pins, pin order, outline | release 1.1's | equal (sign-off `frozen`) | equal (sign-off `frozen`) |
 | Forward latency, pass-through, throughput, engine rate | 14, exactly 2, 1, 240 | 13, 2, 1.0, 224 | 13, 2, 1.0, 224 |
-| Convergence at loop delays 41, 40.5, 41.37 (bench `capture`) | fit 20 dB, float -40 dB, error 6 dB | 31.2 / 30.5 / 31.3 dB; -80.0 / -77.5 / -76.8 dB; 27.5 / 24.0 / 19.1 dB | not run (no filter) |
-| Skew within each domain (own `clock-check`) | at most 80 ps | SS 31.0 / 61.3 / 45.9 / 17.9 ps; FF at most 42.9 | SS 32.2 / 35.7 / 53.7 / 3.5 ps; FF at most 36.4 |
-| Skew at crossing registers | at most 80 ps | SS 47.3 (clk_div2), 32.2 (clk_div4); FF 24.5, 36.0 | SS 29.7 (clk_div2), 62.3 (clk_div4); FF 36.9, 49.5 |
-| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 320.8 / 333.9 / 349.1 ps | 313.4 / 314.2 / 345.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 36.8 ps | 39.1 ps |
-| Slew, capacitance | at most 320 ps, Liberty's | 266.2 ps at SS; 21.0 of 23.04 fF | 282.3 ps at FF; 20.9 of 23.04 fF |
-| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.19%, 1.62% | 2.68%, 12.41% |
-| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.23%; 52.2 mW at TT | 2.53%; 56.4 mW at TT |
-| Routing, DRC, LVS | M2 to M7, no overflow, clean | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
-| Utilization at start | 52% | 60.9% (signoff/pending) | 52.5% |
-| Placed cells, cell area | size check | 128,181; 16,092.3 um2 (129,554 synthesized) | 108,937; 13,622.3 um2 |
+| Convergence at loop delays 41, 40.5, 41.37 (bench `capture`, fits of 150 rows) | fit 20 dB, float -40 dB, error 6 dB (from fits of 300 rows) | 31.2 / 30.5 / 31.3 dB; -80.0 / -77.5 / -76.8 dB; 27.5 / 24.0 / 19.1 dB | 31.2 / 30.5 / 31.4 dB; -79.7 / -77.5 / -77.0 dB; 27.6 / 24.0 / 19.6 dB |
+| Skew within each domain (own `clock-check`) | at most 80 ps | SS 31.0 / 61.3 / 45.9 / 17.9 ps; FF at most 42.9 | SS 23.6 / 52.6 / 66.7 / 10.0 ps; FF at most 48.8 |
+| Skew at crossing registers | at most 80 ps | SS 47.3 (clk_div2), 32.2 (clk_div4); FF 24.5, 36.0 | SS 29.5 (clk_div2), 30.9 (clk_div4); FF 27.2, 33.1 |
+| Insertion delay, late maximum at SS | 350 ps clk_root, 420 ps divided | 320.8 / 333.9 / 349.1 ps | 320.0 / 344.9 / 353.5 ps |
+| Clock-pin slew at TT | at most 60 ps | 36.8 ps | 47.2 ps |
+| Slew, capacitance | at most 320 ps, Liberty's | 266.2 ps at SS; 21.0 of 23.04 fF | 305.9 ps at SS; 20.6 of 23.04 fF |
+| Hold buffers, SLVT share (own `layout-check`) | under 8%, at most 28% | 2.19%, 1.62% | 2.17%, 11.28% |
+| IR drop, power (estimates, typical macro views) | at most 3%; none | 2.23%; 52.2 mW at TT | 2.50%; 60.0 mW at TT |
+| Routing, DRC, LVS | M2 to M7, no overflow, clean | 0 router violations, DRC and LVS clean | 0 router violations after the repair stage, DRC and LVS clean |
+| Utilization at start | 52% | 60.9% (signoff/pending) | 60.9% (signoff/pending) |
+| Placed cells, cell area | size check | 128,181; 16,092.3 um2 (129,554 synthesized) | 128,365; 16,114.5 um2 (129,769 synthesized) |
 
-Release 1.4 is not signed off while its start utilization stands in signoff/pending. The sign-off command's verdicts,
-in run align1:
-- 1.0625 GHz: `signoff run signoff/sardoal_dpd_1_4.toml --record` ends
+Release 1.4 is not signed off while its start utilization stands in signoff/pending. The sign-off command's verdicts:
+- 1.0625 GHz, run align1: `signoff run signoff/sardoal_dpd_1_4.toml --record` ends
   `SIGNOFF PASS sardoal_dpd_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Its rtl check
   pairs every register; 1,088 of 28,321 compare points (the engine's rotator and the filter's products among them) rest
   on 64 random runs of 20,000 cycles, without a difference. The mutant run leaves the known survivor, bit 0 of the tap's
   interpolation sum stuck at 0, which `make formal-tap` proves equivalent. Coverage is 97.9% of lines and 96.8% of
-  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4. The hand-off (`make r14-handoff`) passed 7 of 8
-  steps (views, period checks, views check and model QA with their bad inputs) and failed views-doc: the Liberty models
-  lack the setup arc of scan_in[4] to clk_root at SS, TT and FF, so doc/release_1_4/views.rst still describes run
-  release14_2's views.
+  branches. Own checks 10 of 10, crossing table 2 of 2, capture analysis 4 of 4.
+- 1.0625 GHz, run align2 on align1's database: `make r14-release` ends
+  `SIGNOFF PASS sardoal_dpd_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults`, its record check
+  comparing runs/signoff.csv (34 of 34 items). The hand-off (`make r14-handoff`) passes 8 of 8 steps, its views document
+  doc/release_1_4/views.rst is written from align1's views, and `make r14-paths` passes its six sessions (worst func
+  setup +27.8 ps at SS, pt_in_data to registers).
+- 1.2 GHz grade, run align2: `signoff run signoff/sardoal_dpd_1200.toml --record` ends
+  `SIGNOFF PASS sardoal_dpd_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`; its worst
+  setup is +5.3 ps at SS, pt_in_data to its first registers. Own checks 10 of 10, crossing table 3 of 3, capture
+  analysis 4 of 4, path classes six sessions.
+  The hand-off (`make grade-handoff`) passes 8 of 8 steps, its model QA within 6.3 ps of flat timing, and writes
+  doc/grade_1200/views.rst from this database. `make grade-release` then ends
+  `SIGNOFF PASS sardoal_dpd_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults`, its record check
+  comparing the new rows (34 of 34 items).
+- Local CI (`.ci/run` in a fresh clone with an empty HOME) passed 21 of 21 steps in 31 minutes at `bb51ea5`.
 
 Open:
-- The 1.2 GHz grade with the alignment filter is laid out (run align1: flow without overflow and with 0 router
-  violations, ECO from setup -13.2 ps to +3.0 ps) but not signed off: the ECO's router, routing every net again after
-  the hold repair of mode shift, was still at 2 metal spacing violations on M3 after 43 iterations when this run's
-  session ended, so no sign-off ran. Its last signed-off database is
-  release14_2's, without the filter.
-- A release run (`--release`) of release 1.4 at 1.0625 GHz, which compares the new record, was not run, its hand-off
-  fails views-doc (above), and `make r14-paths` did not run.
-- Local CI was not run on these commits. The steps that the change touches ran by hand: `make r14-unit`,
-  `r14-assert-bad`, `grade-held-bad`, `grade-booth-bad`, the four-state simulation of release 1.4's sources, and the bench
-  of both levels through `signoff run ... --only lock,design,bench`.
-- Release 1.4 starts at 60.9% of the core against the specification's 52% (signoff/pending).
-- The top-level bench's runs take about 47 s together unloaded (67 s on the loaded machine), over the 40 s that sign-off
-  advises; the `capture` run carries the three cold starts, since sign-off allows twelve runs.
-- `make release-1-4` was not run as one chain; run align1 reused the build of release14_2 for release 1.0 and 1.1.
-- The integration notes' section Release 1.4 gives the views, scan chains, port margins, synchronizer figures and power
-  of run release14_2, before the filter; they are to be renewed with `make grade-figures` once the grade is signed off.
-  The notes' earlier sections keep release 1.1's and grade2's figures.
+- Release 1.4 starts at 60.9% of the core against the specification's 52% (signoff/pending), so it is not signed off.
+- The top-level bench's runs take 47 to 67 s together, over the 40 s that sign-off advises; the `capture` run carries
+  the three cold starts, since sign-off allows twelve runs.
+- `make release-1-4` was not run as one chain; runs align1 and align2 reused the build of release14_2 for release 1.0
+  and 1.1.
+- The integration notes' earlier sections keep release 1.1's and grade2's figures; section Release 1.4 gives those of
+  runs align1 and align2.
 
 ## Build
 
@@ -417,7 +425,7 @@ place the same database. `build/` is where all output goes; it may be a link to 
 | `make views`, `views-check`, `views-doc`, `crossings` | the hand-off views in `build/views`, their fresh-session check against sign-off's slack, the Liberty arc table and the crossing table (see Hand-off) |
 | `make cap-analysis`, `cap-signoff`, `cap-own`, `cap-handoff`, `cap-stage`, `clock-check-scan`, `models-qa` | release 1.2: capture paths by clock tree at SS, TT and FF, its sign-off, our own checks with the clock trees under clk_scan, the hand-off with the port models and their QA (build/views_capture_timing, doc/release_1_2/), and all of these on a build that holds release 1.1 |
 | `make grade-bench`, `grade-study-sta`, `grade-trial-place`, `grade-trial-timing`, `grade-trial-repair` | the 1.2 GHz grade: its testbench at 0.833333 ns, the class timing of release 1.1's routed database at the grade (with `-bad` targets for its bad inputs and `grade-study-sta-released` for its agreement with sign-off), the trial synthesis and placement with its timing at SS, and the planned repair stage after placement on the trial (`grade-trial-repair-timing` times its result) |
-| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src, release 1.4's with the grade's RTL patch), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database, the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad`, `grade-held-bad`, `grade-booth-bad` are the bad inputs of the assertion, the period check, the ECO's annotation check, the held registers' selection and the Booth modules' selection in synthesis |
+| `make grade-src`, `grade-gds`, `grade-flow-timing`, `grade-eco`, `grade-signoff`, `grade-own`, `grade-crossings`, `grade-cap-analysis`, `grade-handoff`, `grade-figures`, `grade-1200` | the 1.2 GHz grade: its sources (build/grade_1200/src, release 1.4's with the grade's RTL patch), the flow to GDS at six threads (build/grade_1200/flow), sign-off's timing of the flow's result, the ECO of the routed database (its last stages, `grade-eco-route` and `grade-eco-repair`, route every net again and then route the nets at any violations that the router left, flow/eco/route_repair.tcl), the full sign-off (build/signoff/grade_1200), our own checks, the crossing table and the capture analysis at the grade, the hand-off views with the model QA (build/views_grade_1200, doc/grade_1200/), the integration notes' figures, and the whole chain from one commit with release 1.0 and 1.1 rebuilt beside it (224 minutes in grade2, with six threads for the grade and eight for the releases); `grade-release` runs sign-off's release bars on its result and `grade-paths` the worst path of each class; `grade-pins` writes the pin table again and compares it, and `grade-assert-bad`, `grade-period-bad`, `grade-eco-bad`, `grade-held-bad`, `grade-booth-bad` are the bad inputs of the assertion, the period check, the ECO's annotation check, the held registers' selection and the Booth modules' selection in synthesis |
 | `make r14-src`, `r14-gds`, `r14-flow-timing`, `r14-eco`, `r14-eco-bad`, `r14-signoff`, `r14-release`, `r14-own`, `r14-crossings`, `r14-cap-analysis`, `r14-handoff`, `r14-paths`, `r14-bench`, `r14-lane` | release 1.4, release 1.1's function with the corrected observation FIFO flush and engine reset and the loop alignment filter, laid out again from RTL at 1.0625 GHz as a drop-in for release 1.1: its sources (build/release_1_4/src, the patches in eco/release_1_4/ and then eco/loop_align/ on release 1.1's patched copy, with a copy of the capture unit's bench and the models), then the grade's targets of the same names at the 1.0625 GHz constraints and eight threads, in build/release_1_4, build/signoff/release_1_4, build/views_release_1_4 and doc/release_1_4/; `r14-lane` is the flow, its timing and the ECO with its bad input |
 | `make release-1-4` | both levels from one commit: release 1.0 and 1.1 rebuilt beside the grade's lane, the pin table check, release 1.4's lane beside the grade's sign-off and checks, then release 1.4's sign-off, own checks, hand-off, crossing table and capture analysis, with a log for each step and a summary in build/release_1_4/logs; at most 14 threads at a time with the default `SIGNOFF_CORES` |
 | `make swap-src`, `swap-synth`, `swap-eco`, `swap-signoff`, `swap-own`, `swap-handoff`, `swap-bench`, `swap-image` | release 1.1: the patched copy under build/eco/swap_irq/src, its synthesis, the ECO stage (`swap-eco-patch`, then `swap-eco-route`), its sign-off, our own checks and the hand-off on its database (build/views_swap_irq, doc/release_1_1/), the bench of the ECO's configuration, and the pictures of the ECO |
